@@ -1,0 +1,131 @@
+# ==============================================================================
+# asrc_chip.toml: sign-off configuration of the chip
+# ==============================================================================
+
+include  = "signoff/asrc_chip.limits.toml"
+design   = "design.json"
+patience = 6
+
+[files]
+synth = "build/flow/lanes4/results/ihp-sg13g2/asrc_chip/base/1_synth.v"
+odb   = "build/flow/lanes4/results/ihp-sg13g2/asrc_chip/base/6_final.odb"
+gds   = "build/flow/lanes4/results/ihp-sg13g2/asrc_chip/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Corners: pad views beside the kit's cells
+# ------------------------------------------------------------------------------
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/asrc_chip.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/asrc_chip.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/asrc_chip.sdc"]
+vars = { SIGNOFF_MODE = "mbist" }
+
+# ------------------------------------------------------------------------------
+# Memories
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "scan flops replace plain flops at floorplan and the chains are stitched after global placement"
+
+# Scan data on the element pads in shift mode, against core_clk at 25 MHz
+[[timing.port]]
+name      = "elem_out*"
+modes     = ["shift"]
+input_ns  = [1.0, 12.0]
+output_ns = [0.0, 12.0]
+
+# Board load on the output pads: the pads' own limits stop below 10 pF
+[[timing.macro_pin]]
+name   = ["u_pad_elem_out_*/pad", "u_pad_elem_clk/pad", "u_pad_spi_miso/pad", "u_pad_lock/pad", "u_pad_irq/pad", "u_pad_mute/pad"]
+reason = "the output pads' Liberty limits lie below the 10 pF board load that their tables cover"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "asynchronous assertion, release through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in test mode every reset comes straight from the pin"
+
+[[crossing]]
+scheme = "other"
+from   = ["spi_csn"]
+reason = "chip select resets the SPI shift logic and enables MISO while SCLK is idle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_tdm.frame_toggle", "u_core.u_frame_timer.request_toggle", "u_core.u_result_buffer.result_toggle", "u_core.u_spi.request_toggle", "u_core.u_tracker.lock"]
+reason = "toggle or level crossings into a two-flop sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_regs.ctrl_q*"]
+reason = "soft resets and mute_force enter their domains through a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_tdm.frame_samples*", "u_core.u_tdm.frame_index*", "u_core.u_frame_timer.request_word*", "u_core.u_result_buffer.result_samples*", "u_core.u_result_buffer.result_window_error*", "u_core.u_spi.request_read", "u_core.u_spi.request_address*", "u_core.u_spi.request_data*"]
+reason = "held words read only in the cycle after their synchronized toggle changes"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_regs.spi_read_data*"]
+reason = "read data is held by the core at least seven SCLK periods before the SPI domain loads it on the sixteenth edge"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_core.u_regs.ratio*", "u_core.u_regs.loop_config*", "u_core.u_regs.ctrl_q[4]"]
+reason = "ratio, loop gains and fixed-ratio mode change only while the MCLK domain is in soft reset"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
