@@ -1,0 +1,926 @@
+// ============================================================================
+// asrc_tb_tests.svh: test sequences of the top-level testbench
+// ============================================================================
+
+// ============================================================================
+// Common steps
+// ============================================================================
+
+task automatic wait_for_irq(input logic level, input real timeout, output bit seen);
+  real start;
+  start = $realtime;
+  seen = 1'b0;
+  while ($realtime - start < timeout) begin
+    if (irq === level) begin
+      seen = 1'b1;
+      return;
+    end
+    #(10.0);
+  end
+endtask
+
+task automatic wait_for_frames(input int target);
+  while (u_source.frames_sent < target) begin
+    #(1000.0);
+  end
+endtask
+
+// The element registers clear at any cycle, so the monitor stops first.
+task automatic mclk_reset_on();
+  u_monitor.disarm();
+  ctrl_set(CTRL_MCLK_SRST);
+endtask
+
+function automatic logic [7:0] index_of(input logic [31:0] position);
+  return position[25:18];
+endfunction
+
+// Absolute frame number whose 8-bit index is index, nearest to reference.
+function automatic int absolute_frame(input logic [7:0] index, input int reference);
+  int candidate;
+  candidate = reference - ((reference - int'(index)) % 256 + 256) % 256;
+  if (reference - candidate > 128) begin
+    candidate += 256;
+  end
+  return candidate;
+endfunction
+
+// ============================================================================
+// Fixed-ratio segment checked against the model
+// ============================================================================
+
+// The signal table starts at frame S. The MCLK domain is released once
+// RELEASE_LEAD frames of it are in the history, and the bench reads the first
+// position i0. The data files hold one expected element stream for each
+// start i0 - S in a small range, and the stream of the start seen is found
+// by a bounded search and then checked in every element period.
+localparam int EXPECTED_CAPACITY = 32768;
+localparam int RELEASE_LEAD      = 70;
+localparam int SEARCH_PERIODS    = 2048;
+
+logic [15:0] expected_levels [EXPECTED_CAPACITY];
+int          expected_base;
+
+task automatic fixed_segment(input string name, input logic [31:0] ratio, input int table_start,
+                             output int frames_checked);
+  logic [31:0] position;
+  logic [31:0] previous;
+  logic [31:0] ratio_18;
+  logic [31:0] start_position;
+  int level_periods;
+  int first_start;
+  int last_request;
+  int signal_frames;
+  int starts;
+  int signal_frame;
+  int request;
+  int first_frame;
+  int start;
+  int lag;
+  int periods_at_release;
+  int found;
+  bit aligned;
+  real release_time;
+
+  frames_checked = 0;
+  read_info($sformatf("tests/cases/bench_%s_info.hex", name));
+  signal_frame = table_start + int'(info_words[0]);
+  level_periods = int'(info_words[1]);
+  first_start = int'(info_words[2]);
+  last_request = int'(info_words[3]);
+  signal_frames = int'(info_words[4]);
+  starts = int'(info_words[5]);
+  if (level_periods <= 0 || level_periods * starts > EXPECTED_CAPACITY) begin
+    fail($sformatf("%s: expected data missing", name));
+    return;
+  end
+  $readmemh($sformatf("tests/cases/bench_%s_levels.hex", name), expected_levels, 0, level_periods * starts - 1);
+
+  // ratio under reset
+  if ((ctrl_shadow & CTRL_MCLK_SRST) == 0) begin
+    mclk_reset_on();
+  end
+  reg_write(ADDRESS_RATIO, ratio);
+  ctrl_set(CTRL_FIXED | CTRL_RS_EN);
+  wait_for_frames(signal_frame + RELEASE_LEAD);
+  u_monitor.arm();
+  reg_read(ADDRESS_LAST_POSITION, previous);
+  ctrl_clear(CTRL_MCLK_SRST);
+  release_time = $realtime;
+  periods_at_release = u_monitor.periods;
+
+  // Polls are 5 us apart, less than two frames, so the first new position
+  // belongs to request 0 or 1.
+  position = previous;
+  while (position == previous && $realtime - release_time < 200000.0) begin
+    reg_read(ADDRESS_LAST_POSITION, position);
+  end
+  if (position == previous) begin
+    fail($sformatf("%s: LAST_POSITION unchanged 200 us after the MCLK release", name));
+    return;
+  end
+  ratio_18 = ratio >> 6;
+  request = -1;
+  for (int n = 1; n >= 0; n--) begin
+    start_position = (position - 32'(n) * ratio_18) & 32'h03ff_ffff;
+    if (start_position[17:0] == 0) begin
+      request = n;
+    end
+  end
+  if (request < 0) begin
+    fail($sformatf("%s: first position 0x%07h is not a whole index after 0 or 1 requests", name, position));
+    return;
+  end
+  first_frame = absolute_frame(index_of(start_position), u_source.frames_sent - 64);
+  start = first_frame - signal_frame;
+  lag = u_source.frames_sent - 1 - absolute_frame(index_of(position), u_source.frames_sent - 64);
+  note($sformatf("%s: first index %0d, start %0d frames into the signal, lag %0d", name,
+                 index_of(start_position), start, lag));
+  check(lag >= 60 && lag <= 68, $sformatf("%s: lag %0d between the write index and the read position", name, lag));
+  if (start < first_start || start >= first_start + starts) begin
+    fail($sformatf("%s: start %0d outside the expected %0d..%0d", name, start, first_start, first_start + starts - 1));
+    return;
+  end
+  expected_base = (start - first_start) * level_periods;
+
+  // run past the last request
+  while (u_monitor.periods < periods_at_release + (last_request + 12) * 16) begin
+    #(5000.0);
+  end
+  reg_read(ADDRESS_LAST_POSITION, position);
+  lag = u_source.frames_sent - 1 - absolute_frame(index_of(position), u_source.frames_sent - 64);
+  // A ratio below one half lets the lag grow by the difference per request.
+  check(lag >= 60 && lag <= 69 + int'(real'(last_request) * (0.5 - real'(ratio) / 16777216.0)),
+        $sformatf("%s: lag %0d at the end of the segment", name, lag));
+  note($sformatf("%s: lag %0d at the end", name, lag));
+
+  // align, then compare every period
+  aligned = 1'b0;
+  found = 0;
+  for (int d = periods_at_release; d < periods_at_release + SEARCH_PERIODS &&
+       d + level_periods <= u_monitor.periods && !aligned; d++) begin
+    aligned = 1'b1;
+    for (int j = 0; j < level_periods && aligned; j++) begin
+      if (u_monitor.levels[d + j] !== expected_levels[expected_base + j]) begin
+        aligned = 1'b0;
+      end
+    end
+    found = d;
+  end
+  if (!aligned) begin
+    fail($sformatf("%s: no alignment of %0d expected element periods in %0d recorded", name, level_periods,
+                   u_monitor.periods));
+    report_first_mismatch(name, level_periods, periods_at_release);
+    return;
+  end
+  frames_checked = signal_frames;
+  note($sformatf("%s: %0d element periods (%0d frames) match the model from period %0d", name, level_periods,
+                 signal_frames, found));
+endtask
+
+// Reports the offset with the longest matching prefix.
+task automatic report_first_mismatch(input string name, input int level_periods, input int first_period);
+  int best_offset;
+  int best_length;
+  int length;
+  best_offset = 0;
+  best_length = -1;
+  for (int d = first_period; d < first_period + SEARCH_PERIODS && d + level_periods <= u_monitor.periods; d++) begin
+    length = 0;
+    while (length < level_periods && u_monitor.levels[d + length] === expected_levels[expected_base + length]) begin
+      length++;
+    end
+    if (length > best_length) begin
+      best_length = length;
+      best_offset = d;
+    end
+  end
+  if (best_length >= 0 && best_length < level_periods) begin
+    $display("ERROR: %s: best alignment at period %0d matches %0d periods, then levels %04h, expected %04h",
+             name, best_offset, best_length, u_monitor.levels[best_offset + best_length],
+             expected_levels[expected_base + best_length]);
+  end
+endtask
+
+// ============================================================================
+// workload
+// ============================================================================
+
+// Four channels at 192 kHz, fixed ratio 0.5, every clock at its stated
+// period. The MCLK domain leaves reset 1 ms after the TDM stream starts.
+task automatic test_workload();
+  logic [31:0] latency;
+  logic [31:0] underruns;
+  logic [31:0] frames;
+  logic [31:0] window_errors;
+  int frames_checked;
+  int table_start;
+
+  deadline_us = 4000.0;
+  chip_reset(1000.0);
+  reg_write(ADDRESS_RATIO, 32'h0080_0000);
+  ctrl_clear(CTRL_TDM_SRST | CTRL_CORE_SRST);
+  #(500.0);
+  read_info("tests/cases/bench_workload_tdm_info.hex");
+  u_source.use_table("tests/cases/bench_workload_tdm.hex", int'(info_words[0]), 32'h7fff_ffff);
+  u_source.set_rate(RATE_192K);
+  u_source.start();
+  read_info("tests/cases/bench_fixed_coef_info.hex");
+  coef_load_subset("tests/cases/bench_fixed_coef.hex", int'(info_words[0]));
+  table_start = u_source.frames_sent + 4;
+  u_source.set_table_start(table_start);
+  fixed_segment("workload", 32'h0080_0000, table_start, frames_checked);
+
+  reg_read(ADDRESS_LATENCY_MAX, latency);
+  reg_read(ADDRESS_UNDERRUNS, underruns);
+  reg_read(ADDRESS_FRAMES, frames);
+  reg_read(ADDRESS_WINDOW_ERRORS, window_errors);
+  note($sformatf("FRAMES %0d, WINDOW_ERRORS %0d", frames, window_errors));
+  check(window_errors == 0, $sformatf("WINDOW_ERRORS %0d in fixed-ratio traffic", window_errors));
+  check(underruns == 0, $sformatf("UNDERRUNS %0d", underruns));
+  check(latency > 0 && latency <= 160, $sformatf("LATENCY_MAX %0d core cycles", latency));
+  check(frames_checked >= 128, $sformatf("%0d frames checked", frames_checked));
+  $display("FIGURE latency %0d", latency);
+  $display("FIGURE underruns %0d", underruns);
+  $display("FIGURE frames %0d", frames_checked);
+endtask
+
+// ============================================================================
+// mirror
+// ============================================================================
+
+// Two fixed ratios: 0x7E0000 visits every phase at f = 0 and f = 2048, and
+// 0x7BFFC0 every phase at f = 4095 down to 4032. Both use the mirrored half
+// of the prototype on taps 64 to 127, so the whole image is loaded. SCLK
+// runs at 20 ns in this run only, to load the 4,096 entries in 2.6 ms.
+task automatic test_mirror();
+  int frames_half;
+  int frames_largest;
+  int table_start;
+
+  deadline_us = 8000.0;
+  chip_reset(1000.0);
+  ctrl_clear(CTRL_TDM_SRST | CTRL_CORE_SRST);
+  #(500.0);
+  read_info("tests/cases/bench_mirror_tdm_info.hex");
+  u_source.use_table("tests/cases/bench_mirror_tdm.hex", int'(info_words[0]), 32'h7fff_ffff);
+  u_source.set_rate(RATE_192K);
+  u_source.start();
+  u_spi.set_period(20.0);
+  coef_load_image();
+  u_spi.set_period(SCLK_PERIOD);
+  table_start = u_source.frames_sent + 4;
+  u_source.set_table_start(table_start);
+  fixed_segment("mirror_half", 32'h007E_0000, table_start, frames_half);
+  mclk_reset_on();
+  fixed_segment("mirror_largest", 32'h007B_FFC0, table_start, frames_largest);
+  check(frames_half >= 128 && frames_largest >= 64,
+        $sformatf("mirror frames checked %0d and %0d", frames_half, frames_largest));
+endtask
+
+// ============================================================================
+// spi
+// ============================================================================
+
+task automatic test_spi();
+  logic [31:0] words[];
+  logic [31:0] pattern[];
+  bit seen;
+
+  deadline_us = 1000.0;
+  chip_reset(1000.0);
+
+  // first transfer after reset is a write
+  reg_write(ADDRESS_RATIO, 32'h00A5_C3E1);
+  reg_expect(ADDRESS_RATIO, 32'h00A5_C3E1, 32'h00FF_FFFF, "RATIO after the first write");
+
+  // reset values
+  reg_expect(ADDRESS_ID, ID_VALUE, '1, "ID");
+  reg_expect(ADDRESS_CTRL, 32'h7, '1, "CTRL reset value");
+  reg_expect(ADDRESS_LOOP, 32'h0000_20C8, '1, "LOOP reset value");
+  reg_expect(ADDRESS_IRQ_FLAGS, 32'h0, '1, "IRQ_FLAGS reset value");
+  reg_expect(ADDRESS_IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE reset value");
+  reg_expect(ADDRESS_EDGE_SLOPE, 32'h0, '1, "EDGE_SLOPE reset value");
+  reg_expect(ADDRESS_COEF_ADDR, 32'h0, '1, "COEF_ADDR reset value");
+  reg_expect(ADDRESS_FRAMES, 32'h0, '1, "FRAMES reset value");
+  reg_expect(ADDRESS_UNDERRUNS, 32'h0, '1, "UNDERRUNS reset value");
+  reg_expect(ADDRESS_WINDOW_ERRORS, 32'h0, '1, "WINDOW_ERRORS reset value");
+  reg_expect(ADDRESS_LATENCY_MAX, 32'h0, '1, "LATENCY_MAX reset value");
+  reg_expect(ADDRESS_LAST_POSITION, 32'h0, '1, "LAST_POSITION reset value");
+  reg_expect(ADDRESS_MBIST_STATUS, 32'h0, '1, "MBIST_STATUS reset value");
+  reg_expect(7'h0F, 32'h0, '1, "unlisted address 0x0F");
+  reg_expect(7'h7F, 32'h0, '1, "unlisted address 0x7F");
+  reg_write(7'h12, 32'hFFFF_FFFF);
+  reg_expect(7'h12, 32'h0, '1, "unlisted address 0x12 after a write");
+
+  // aborted writes are dropped
+  u_spi.write_aborted(ADDRESS_IRQ_ENABLE, 32'hF, 5);
+  u_spi.write_aborted(ADDRESS_IRQ_ENABLE, 32'hF, 13);
+  u_spi.write_aborted(ADDRESS_IRQ_ENABLE, 32'hF, 39);
+  reg_expect(ADDRESS_IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after writes cut by CSN");
+  reg_write(ADDRESS_IRQ_ENABLE, 32'h5);
+  reg_expect(ADDRESS_IRQ_ENABLE, 32'h5, '1, "IRQ_ENABLE after a whole write");
+
+  // A repeated write or read would move COEF_ADDR twice.
+  pattern = new[4];
+  pattern[0] = 32'hFFFF_FFFF;
+  pattern[1] = 32'h8000_0001;
+  pattern[2] = 32'h7FFF_FFFE;
+  pattern[3] = 32'hA5A5_5A5A;
+  reg_write(ADDRESS_COEF_ADDR, 32'h20);
+  u_spi.write_stream(ADDRESS_COEF_DATA, pattern, 1);
+  reg_expect(ADDRESS_COEF_ADDR, 32'h21, '1, "COEF_ADDR after one COEF_DATA write");
+  coef_write_run(32'h20, pattern, 4);
+  reg_expect(ADDRESS_COEF_ADDR, 32'h24, '1, "COEF_ADDR after four streamed COEF_DATA writes");
+  u_spi.write_aborted(ADDRESS_COEF_DATA, 32'h1234_5678, 20);
+  reg_expect(ADDRESS_COEF_ADDR, 32'h24, '1, "COEF_ADDR after a cut COEF_DATA write");
+
+  // back-to-back reads with the shortest CSN gap, alternating MSBs
+  u_spi.set_gap(50.0);
+  reg_write(ADDRESS_COEF_ADDR, 32'h20);
+  for (int i = 0; i < 4; i++) begin
+    reg_expect(ADDRESS_COEF_DATA, pattern[i], '1, $sformatf("COEF_DATA entry 0x%02h back to back", 32 + i));
+    reg_expect(ADDRESS_COEF_ADDR, 32'(33 + i), '1, "COEF_ADDR just moved by the core");
+    reg_expect(ADDRESS_ID, ID_VALUE, '1, "ID between back-to-back reads");
+  end
+  u_spi.set_gap(100.0);
+
+  // several read groups in one transaction
+  reg_write(ADDRESS_COEF_ADDR, 32'h20);
+  u_spi.read_stream(ADDRESS_COEF_DATA, words, 4);
+  for (int i = 0; i < 4; i++) begin
+    check(words[i] === pattern[i], $sformatf("COEF_DATA read group %0d: 0x%08h, expected 0x%08h", i, words[i],
+                                             pattern[i]));
+  end
+  reg_expect(ADDRESS_COEF_ADDR, 32'h24, '1, "COEF_ADDR after four read groups");
+  u_spi.read_stream(ADDRESS_ID, words, 3);
+  for (int i = 0; i < 3; i++) begin
+    check(words[i] === ID_VALUE, $sformatf("ID read group %0d: 0x%08h", i, words[i]));
+  end
+
+  // read of a flag the core has just set
+  reg_write(ADDRESS_IRQ_ENABLE, IRQ_MBIST_DONE);
+  reg_write(ADDRESS_MBIST_CTRL, 32'h1);
+  wait_for_irq(1'b1, 400000.0, seen);
+  check(seen, "irq did not rise at the end of the march");
+  reg_expect(ADDRESS_IRQ_FLAGS, IRQ_MBIST_DONE, '1, "IRQ_FLAGS read as irq rises");
+  reg_expect(ADDRESS_MBIST_STATUS, 32'h6, 32'hFFFF, "MBIST_STATUS read as irq rises");
+  reg_write(ADDRESS_IRQ_FLAGS, IRQ_MBIST_DONE);
+  reg_expect(ADDRESS_IRQ_FLAGS, 32'h0, '1, "IRQ_FLAGS after write 1 to clear");
+  check(irq === 1'b0, "irq still high after its flag was cleared");
+
+  // a write as the first transfer right after rst_n rises
+  rst_n = 1'b0;
+  #(1000.0);
+  rst_n = 1'b1;
+  ctrl_shadow = CTRL_TDM_SRST | CTRL_CORE_SRST | CTRL_MCLK_SRST;
+  #(5.0);
+  reg_write(ADDRESS_EDGE_SLOPE, 32'hABC);
+  reg_expect(ADDRESS_EDGE_SLOPE, 32'hABC, '1, "EDGE_SLOPE written right after rst_n");
+  reg_expect(ADDRESS_RATIO, 32'h0080_0000, '1, "RATIO reset value");
+  reg_expect(ADDRESS_MBIST_STATUS, 32'h0, '1, "MBIST_STATUS after rst_n");
+endtask
+
+// ============================================================================
+// coefload
+// ============================================================================
+
+// Five runs of 16 entries from the image: one in each bank and the last
+// sixteen entries, which reach the top word of bank 3.
+task automatic test_coefload();
+  logic [31:0] words[];
+  logic [31:0] readback[];
+  int first_entries[5] = '{0, 80, 136, 200, 4080};
+
+  deadline_us = 1500.0;
+  chip_reset(1000.0);
+  reg_write(ADDRESS_EDGE_SLOPE, 32'(edge_slope_word[0]));
+  reg_expect(ADDRESS_EDGE_SLOPE, 32'(edge_slope_word[0]), '1, "EDGE_SLOPE");
+
+  words = new[16];
+  foreach (first_entries[r]) begin
+    for (int i = 0; i < 16; i++) begin
+      words[i] = image_words[first_entries[r] + i];
+    end
+    coef_write_run(first_entries[r], words, 16);
+    reg_expect(ADDRESS_COEF_ADDR, 32'((first_entries[r] + 16) % 4096), '1, "COEF_ADDR after a stream");
+  end
+  foreach (first_entries[r]) begin
+    coef_read_run(first_entries[r], 16, readback);
+    for (int i = 0; i < 16; i++) begin
+      check(readback[i] === image_words[first_entries[r] + i],
+            $sformatf("entry %0d read 0x%08h, expected 0x%08h", first_entries[r] + i, readback[i],
+                      image_words[first_entries[r] + i]));
+    end
+  end
+
+  // ignored while the resampler is enabled
+  ctrl_set(CTRL_RS_EN);
+  words = new[2];
+  words[0] = 32'hDEAD_BEEF;
+  words[1] = 32'h1234_5678;
+  coef_write_run(0, words, 2);
+  reg_expect(ADDRESS_COEF_ADDR, 32'h0, '1, "COEF_ADDR after writes with rs_en = 1");
+  reg_expect(ADDRESS_COEF_DATA, 32'h0, '1, "COEF_DATA read with rs_en = 1");
+  reg_expect(ADDRESS_COEF_ADDR, 32'h0, '1, "COEF_ADDR after a read with rs_en = 1");
+
+  // core datapath released: the access path still works
+  ctrl_clear(CTRL_RS_EN | CTRL_CORE_SRST);
+  coef_read_run(0, 2, readback);
+  for (int i = 0; i < 2; i++) begin
+    check(readback[i] === image_words[i], $sformatf("entry %0d after ignored writes: 0x%08h", i, readback[i]));
+  end
+  words[0] = 32'h0F0F_0F0F;
+  words[1] = 32'hF0F0_F0F0;
+  coef_write_run(4094, words, 2);
+  coef_read_run(4094, 2, readback);
+  check(readback[0] === words[0] && readback[1] === words[1],
+        $sformatf("entries 4094, 4095 with core_srst = 0: 0x%08h 0x%08h", readback[0], readback[1]));
+  reg_expect(ADDRESS_COEF_ADDR, 32'h0, 32'hFFF, "COEF_ADDR wraps after entry 4095");
+endtask
+
+// ============================================================================
+// mbist
+// ============================================================================
+
+task automatic test_mbist();
+  logic [31:0] words[];
+  logic [31:0] readback[];
+  int probe_entries[4] = '{0, 1000, 2050, 4092};
+  bit seen;
+  real start;
+
+  deadline_us = 1500.0;
+  chip_reset(1000.0);
+  reg_write(ADDRESS_IRQ_ENABLE, IRQ_MBIST_DONE);
+  words = new[4];
+  words[0] = 32'hFFFF_FFFF;
+  words[1] = 32'h5555_AAAA;
+  words[2] = 32'h0000_0001;
+  words[3] = 32'h8000_0000;
+  foreach (probe_entries[r]) begin
+    coef_write_run(probe_entries[r], words, 4);
+  end
+
+  // start refused with rs_en = 1, then with core_srst = 0
+  ctrl_set(CTRL_RS_EN);
+  reg_write(ADDRESS_MBIST_CTRL, 32'h1);
+  #(2000.0);
+  reg_expect(ADDRESS_MBIST_STATUS, 32'h0, '1, "MBIST_STATUS after a start with rs_en = 1");
+  ctrl_clear(CTRL_RS_EN | CTRL_CORE_SRST);
+  reg_write(ADDRESS_MBIST_CTRL, 32'h1);
+  #(2000.0);
+  reg_expect(ADDRESS_MBIST_STATUS, 32'h0, '1, "MBIST_STATUS after a start with core_srst = 0");
+  reg_expect(ADDRESS_STATUS, 32'h0, STATUS_MBIST_BUSY | STATUS_MBIST_DONE, "STATUS after refused starts");
+  check(irq === 1'b0, "irq after refused starts");
+
+  // accepted start
+  ctrl_set(CTRL_CORE_SRST);
+  reg_write(ADDRESS_MBIST_CTRL, 32'h1);
+  start = $realtime;
+  reg_expect(ADDRESS_MBIST_STATUS, 32'h1, 32'h7, "MBIST_STATUS while the march runs");
+  reg_expect(ADDRESS_STATUS, STATUS_MBIST_BUSY, STATUS_MBIST_BUSY | STATUS_MBIST_DONE, "STATUS while the march runs");
+  reg_write(ADDRESS_MBIST_CTRL, 32'h1);
+  wait_for_irq(1'b1, 400000.0, seen);
+  check(seen, "irq did not rise at the end of the march");
+  note($sformatf("march took about %0.1f us", ($realtime - start) / 1000.0));
+  reg_expect(ADDRESS_MBIST_STATUS, 32'h6, 32'hFFFF, "MBIST_STATUS after the march");
+  reg_expect(ADDRESS_STATUS, STATUS_MBIST_DONE | STATUS_MBIST_PASS,
+             STATUS_MBIST_BUSY | STATUS_MBIST_DONE | STATUS_MBIST_PASS, "STATUS after the march");
+  reg_expect(ADDRESS_IRQ_FLAGS, IRQ_MBIST_DONE, '1, "IRQ_FLAGS after the march");
+  reg_write(ADDRESS_IRQ_FLAGS, IRQ_MBIST_DONE);
+  reg_expect(ADDRESS_IRQ_FLAGS, 32'h0, '1, "IRQ_FLAGS after write 1 to clear");
+  check(irq === 1'b0, "irq still high after its flag was cleared");
+
+  // every SRAM holds zeros
+  foreach (probe_entries[r]) begin
+    coef_read_run(probe_entries[r], 4, readback);
+    for (int i = 0; i < 4; i++) begin
+      check(readback[i] === 32'h0, $sformatf("entry %0d after the march: 0x%08h", probe_entries[r] + i,
+                                             readback[i]));
+    end
+  end
+  reg_expect(ADDRESS_MBIST_STATUS, 32'h6, 32'hFFFF, "MBIST_STATUS keeps its result");
+endtask
+
+// ============================================================================
+// resets
+// ============================================================================
+
+// RATIO 0x800040 adds 2^-18 to one half, so the fraction of LAST_POSITION
+// counts requests since the MCLK release: n = position[16:0]. Every episode
+// starts and ends with the MCLK domain held, when no request is in flight,
+// and FRAMES must then grow by exactly the requests made less those dropped.
+localparam logic [31:0] COUNTING_RATIO = 32'h0080_0040;
+
+logic [31:0] frames_held;
+logic [31:0] underruns_held;
+logic [31:0] window_errors_held;
+
+task automatic read_counters(output logic [31:0] frames, output logic [31:0] underruns,
+                             output logic [31:0] window_errors);
+  reg_read(ADDRESS_FRAMES, frames);
+  reg_read(ADDRESS_UNDERRUNS, underruns);
+  reg_read(ADDRESS_WINDOW_ERRORS, window_errors);
+endtask
+
+task automatic traffic_start();
+  read_counters(frames_held, underruns_held, window_errors_held);
+  u_monitor.arm();
+  ctrl_clear(CTRL_MCLK_SRST);
+  #(16.0 * FRAME_PERIOD);
+endtask
+
+// Holds the MCLK domain and checks the counters against the requests made.
+task automatic traffic_stop(input string what, input int dropped_min, input int dropped_max,
+                            input int underruns_min, input int underruns_max);
+  logic [31:0] position;
+  logic [31:0] frames;
+  logic [31:0] underruns;
+  logic [31:0] window_errors;
+  int requests;
+  int dropped;
+
+  if ((ctrl_shadow & CTRL_MCLK_SRST) == 0) begin
+    #(8.0 * FRAME_PERIOD);
+    mclk_reset_on();
+  end
+  #(2000.0);
+  check(elem_out === 32'h0, $sformatf("%s: element outputs 0x%08h while mclk_srst is held", what, elem_out));
+  reg_read(ADDRESS_LAST_POSITION, position);
+  read_counters(frames, underruns, window_errors);
+  requests = int'(position[16:0]) + 1;
+  dropped = requests - int'(frames - frames_held);
+  note($sformatf("%s: %0d requests, %0d frames, %0d underruns, %0d window errors", what, requests,
+                 frames - frames_held, underruns - underruns_held, window_errors - window_errors_held));
+  // A window error makes the tracker start again, which restarts the count.
+  if (window_errors == window_errors_held) begin
+    check(dropped >= dropped_min && dropped <= dropped_max,
+          $sformatf("%s: %0d requests not answered, expected %0d..%0d", what, dropped, dropped_min, dropped_max));
+  end
+  check(int'(underruns - underruns_held) >= underruns_min && int'(underruns - underruns_held) <= underruns_max,
+        $sformatf("%s: %0d underruns, expected %0d..%0d", what, underruns - underruns_held, underruns_min,
+                  underruns_max));
+  check(window_errors == window_errors_held, $sformatf("%s: %0d window errors", what,
+                                                        window_errors - window_errors_held));
+  frames_held = frames;
+  underruns_held = underruns;
+  window_errors_held = window_errors;
+endtask
+
+// The soft reset is set by one CTRL write and cleared by the next, and a
+// register read follows each at the shortest CSN gap.
+task automatic soft_reset_pulse(input logic [31:0] bits, input real hold, output real held);
+  logic [31:0] data;
+  real start;
+  u_spi.set_gap(100.0);
+  if ((bits & CTRL_MCLK_SRST) != 0) begin
+    u_monitor.disarm();
+  end
+  ctrl_set(bits);
+  start = $realtime;
+  reg_read(ADDRESS_CTRL, data);
+  check(data == ctrl_shadow, $sformatf("CTRL 0x%08h right after a soft reset was set", data));
+  #(hold);
+  ctrl_clear(bits);
+  held = $realtime - start;
+  reg_read(ADDRESS_CTRL, data);
+  check(data == ctrl_shadow, $sformatf("CTRL 0x%08h right after a soft reset was cleared", data));
+endtask
+
+task automatic test_resets();
+  logic [31:0] frames_before;
+  int seed;
+  int dropped;
+  real held;
+  real delay;
+
+  deadline_us = 4000.0;
+  if (!$value$plusargs("seed=%d", seed)) begin
+    seed = 1;
+  end
+  void'($urandom(seed));
+  chip_reset(1000.0);
+  reg_write(ADDRESS_RATIO, COUNTING_RATIO);
+  reg_write(ADDRESS_IRQ_ENABLE, IRQ_UNDERRUN | IRQ_WINDOW_ERROR);
+  ctrl_clear(CTRL_TDM_SRST | CTRL_CORE_SRST);
+  ctrl_set(CTRL_FIXED | CTRL_RS_EN);
+  u_source.use_zero();
+  u_source.set_rate(RATE_192K);
+  u_source.start();
+  wait_for_frames(100);
+
+  // mclk_srst alone: the episode brackets
+  traffic_start();
+  traffic_stop("mclk_srst", 0, 0, 0, 0);
+  check(irq === 1'b0, "irq after MCLK soft resets alone");
+
+  // A TDM reset that cleared the frame index would put the next write far
+  // outside the window of the positions read now, near index 40.
+  traffic_start();
+  soft_reset_pulse(CTRL_TDM_SRST, 10000.0, held);
+  note($sformatf("tdm_srst held %0.1f us", held / 1000.0));
+  traffic_stop("tdm_srst", 0, 0, 0, 0);
+
+  // core_srst alone, released at four points of the frame
+  for (int k = 0; k < 4; k++) begin
+    traffic_start();
+    #(real'(k) * FRAME_PERIOD / 4.0);
+    reg_read(ADDRESS_FRAMES, frames_before);
+    soft_reset_pulse(CTRL_CORE_SRST, real'(k) * 3000.0, held);
+    dropped = int'(held / FRAME_PERIOD);
+    traffic_stop($sformatf("core_srst %0.1f us", held / 1000.0), dropped - 1, dropped + 2, 1, dropped + 2);
+  end
+  reg_expect(ADDRESS_IRQ_FLAGS, IRQ_UNDERRUN, IRQ_UNDERRUN | IRQ_WINDOW_ERROR, "IRQ_FLAGS after core soft resets");
+  check(irq === 1'b1, "irq low after underruns");
+  reg_write(ADDRESS_IRQ_FLAGS, IRQ_UNDERRUN);
+
+  // core_srst held across frames: no frame is computed while it is held
+  traffic_start();
+  ctrl_set(CTRL_CORE_SRST);
+  reg_read(ADDRESS_FRAMES, frames_before);
+  #(6.0 * FRAME_PERIOD);
+  reg_expect(ADDRESS_FRAMES, frames_before, '1, "FRAMES while core_srst is held");
+  ctrl_clear(CTRL_CORE_SRST);
+  traffic_stop("core_srst held", 3, 9, 1, 9);
+
+  // a march start during traffic is ignored
+  traffic_start();
+  reg_write(ADDRESS_MBIST_CTRL, 32'h1);
+  reg_expect(ADDRESS_MBIST_STATUS, 32'h0, '1, "MBIST_STATUS after a start during traffic");
+  traffic_stop("march start refused", 0, 0, 0, 0);
+
+  // all three together, then traffic again
+  traffic_start();
+  u_monitor.disarm();
+  ctrl_set(CTRL_TDM_SRST | CTRL_CORE_SRST | CTRL_MCLK_SRST);
+  traffic_stop("all soft resets set", 0, 1, 0, 1);
+  ctrl_clear(CTRL_TDM_SRST | CTRL_CORE_SRST);
+  traffic_start();
+  traffic_stop("after all soft resets", 0, 0, 0, 1);
+  reg_write(ADDRESS_IRQ_FLAGS, IRQ_UNDERRUN);
+
+  // rst_n at its minimum length from a random point of the traffic
+  traffic_start();
+  delay = real'($urandom_range(0, 20000));
+  #(delay);
+  note($sformatf("rst_n for 733 ns at a random point, %0.3f us into the traffic", delay / 1000.0));
+  chip_reset(733.0);
+  reg_expect(ADDRESS_CTRL, 32'h7, '1, "CTRL after rst_n");
+  reg_expect(ADDRESS_RATIO, 32'h0080_0000, '1, "RATIO after rst_n");
+  reg_expect(ADDRESS_FRAMES, 32'h0, '1, "FRAMES after rst_n");
+  reg_expect(ADDRESS_UNDERRUNS, 32'h0, '1, "UNDERRUNS after rst_n");
+  reg_expect(ADDRESS_WINDOW_ERRORS, 32'h0, '1, "WINDOW_ERRORS after rst_n");
+  reg_expect(ADDRESS_LATENCY_MAX, 32'h0, '1, "LATENCY_MAX after rst_n");
+  reg_expect(ADDRESS_LAST_POSITION, 32'h0, '1, "LAST_POSITION after rst_n");
+  reg_expect(ADDRESS_IRQ_FLAGS, 32'h0, '1, "IRQ_FLAGS after rst_n");
+  reg_expect(ADDRESS_IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after rst_n");
+  reg_expect(ADDRESS_MBIST_STATUS, 32'h0, '1, "MBIST_STATUS after rst_n");
+  check(elem_out === 32'h0, $sformatf("element outputs 0x%08h after rst_n", elem_out));
+  check(irq === 1'b0 && lock === 1'b0, "irq or lock high after rst_n");
+
+  // traffic again after rst_n
+  reg_write(ADDRESS_RATIO, COUNTING_RATIO);
+  ctrl_clear(CTRL_TDM_SRST | CTRL_CORE_SRST);
+  ctrl_set(CTRL_FIXED | CTRL_RS_EN);
+  #(100.0 * 128.0 * 2.0 * u_source.half_period);
+  frames_held = 0;
+  underruns_held = 0;
+  window_errors_held = 0;
+  u_monitor.arm();
+  ctrl_clear(CTRL_MCLK_SRST);
+  #(16.0 * FRAME_PERIOD);
+  traffic_stop("after rst_n", 0, 0, 0, 0);
+endtask
+
+// ============================================================================
+// Tone measurement
+// ============================================================================
+
+// The input tone is 6 kHz, exactly 1024 element periods of 162.76 ns, so a
+// single DFT bin over 1024 periods decimates the element levels to the
+// tone's amplitude and phase. The phase is referred to period 0.
+localparam int  TONE_PERIODS   = 1024;
+localparam real TONE_FREQUENCY = 6000.0;
+localparam real TONE_AMPLITUDE = 0.4;
+localparam real PI             = 3.141592653589793;
+
+real tone_expected;
+real tone_tolerance;
+real phase_tolerance;
+
+task automatic load_tone_limits();
+  read_info("tests/cases/bench_tone_info.hex");
+  tone_expected = real'(info_words[0]) / 1.0e6;
+  tone_tolerance = real'(info_words[1]) / 1.0e6;
+  phase_tolerance = real'(info_words[2]) / 1.0e3;
+endtask
+
+task automatic measure_tone(input int first_period, input int channel, output real amplitude, output real phase);
+  real in_phase;
+  real quadrature;
+  real value;
+  real angle;
+  in_phase = 0.0;
+  quadrature = 0.0;
+  for (int k = 0; k < TONE_PERIODS; k++) begin
+    value = real'(u_monitor.level(first_period + k, channel) - 4) / 4.0;
+    angle = 2.0 * PI * real'((first_period + k) % TONE_PERIODS) / real'(TONE_PERIODS);
+    in_phase += value * $cos(angle);
+    quadrature += value * $sin(angle);
+  end
+  amplitude = 2.0 * $sqrt(in_phase * in_phase + quadrature * quadrature) / real'(TONE_PERIODS);
+  phase = $atan2(quadrature, in_phase) * 180.0 / PI;
+endtask
+
+// Two windows back to back: amplitude within the model's tolerance on every
+// channel, and no phase drift between them.
+int lock_edges;
+int mute_edges;
+
+always @(lock) begin
+  lock_edges++;
+end
+
+always @(mute) begin
+  mute_edges++;
+end
+
+task automatic check_tone(input string what);
+  real amplitude;
+  real first_phase;
+  real second_phase;
+  real drift;
+  int first_period;
+  int lock_start;
+  int mute_start;
+  logic [31:0] position;
+  first_period = u_monitor.periods;
+  lock_start = lock_edges;
+  mute_start = mute_edges;
+  while (u_monitor.periods < first_period + 2 * TONE_PERIODS + 1) begin
+    reg_read(ADDRESS_LAST_POSITION, position);
+    if ($test$plusargs("trace")) begin
+      note($sformatf("position 0x%07h, %0d TDM frames", position, u_source.frames_sent));
+    end
+    #(10000.0);
+  end
+  check(lock_edges == lock_start && mute_edges == mute_start,
+        $sformatf("%s: lock changed %0d times and mute %0d times during the tone windows", what,
+                  lock_edges - lock_start, mute_edges - mute_start));
+  for (int c = 0; c < 4; c++) begin
+    measure_tone(first_period, c, amplitude, first_phase);
+    check(amplitude > tone_expected - tone_tolerance && amplitude < tone_expected + tone_tolerance,
+          $sformatf("%s: channel %0d tone amplitude %0.5f, model %0.5f +- %0.5f", what, c, amplitude, tone_expected,
+                    tone_tolerance));
+    measure_tone(first_period + TONE_PERIODS, c, amplitude, second_phase);
+    drift = second_phase - first_phase;
+    drift = drift > 180.0 ? drift - 360.0 : drift < -180.0 ? drift + 360.0 : drift;
+    check(drift < phase_tolerance && drift > -phase_tolerance,
+          $sformatf("%s: channel %0d tone phase moved %0.3f degrees in one window", what, c, drift));
+    if (c == 0) begin
+      note($sformatf("%s: tone amplitude %0.5f, phase drift %0.3f degrees", what, amplitude, drift));
+    end
+  end
+endtask
+
+// Lock is taken as settled when lock is high and WINDOW_ERRORS stands still
+// over 200 us.
+task automatic wait_for_lock(input string what, input real timeout, output bit locked);
+  logic [31:0] errors_start;
+  logic [31:0] errors_end;
+  real start;
+  start = $realtime;
+  locked = 1'b0;
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_start);
+  while (!locked && $realtime - start < timeout) begin
+    #(200000.0);
+    reg_read(ADDRESS_WINDOW_ERRORS, errors_end);
+    locked = lock === 1'b1 && mute === 1'b0 && errors_end == errors_start;
+    errors_start = errors_end;
+  end
+  check(locked, $sformatf("%s: no lock within %0.0f us", what, timeout / 1000.0));
+  if (locked) begin
+    note($sformatf("%s: locked %0.1f us after the change", what, ($realtime - start) / 1000.0));
+  end
+endtask
+
+task automatic tracking_start(input real rate);
+  reg_write(ADDRESS_IRQ_ENABLE, IRQ_WINDOW_ERROR | IRQ_LOCK_LOST);
+  ctrl_clear(CTRL_TDM_SRST | CTRL_CORE_SRST | CTRL_FIXED);
+  ctrl_set(CTRL_RS_EN);
+  u_source.use_tone(TONE_AMPLITUDE, TONE_FREQUENCY);
+  u_source.set_rate(rate);
+  u_source.start();
+  #(300000.0);
+  u_monitor.arm();
+  ctrl_clear(CTRL_MCLK_SRST);
+endtask
+
+// ============================================================================
+// rates
+// ============================================================================
+
+// Tracking mode through 48, 44.1, 32, 96 and 192 kHz, changing the BCLK
+// period mid-stream. The whole image is loaded with SCLK at 20 ns in this
+// run only, to keep it within 2.6 ms.
+task automatic test_rates();
+  real rates[5] = '{48000.0, 44100.0, 32000.0, 96000.0, 192000.0};
+  logic [31:0] errors_start;
+  logic [31:0] errors_end;
+  bit locked;
+
+  deadline_us = 24000.0;
+  chip_reset(1000.0);
+  load_tone_limits();
+  u_spi.set_period(20.0);
+  coef_load_image();
+  u_spi.set_period(SCLK_PERIOD);
+  tracking_start(rates[0]);
+  foreach (rates[r]) begin
+    if (r > 0) begin
+      u_source.set_rate(rates[r]);
+    end
+    wait_for_lock($sformatf("%0.1f kHz", rates[r] / 1000.0), 4000000.0, locked);
+    if (!locked) begin
+      continue;
+    end
+    reg_read(ADDRESS_WINDOW_ERRORS, errors_start);
+    check_tone($sformatf("%0.1f kHz", rates[r] / 1000.0));
+    reg_read(ADDRESS_WINDOW_ERRORS, errors_end);
+    check(errors_end == errors_start, $sformatf("%0.1f kHz: %0d window errors while locked", rates[r] / 1000.0,
+                                     errors_end - errors_start));
+    check(lock === 1'b1, $sformatf("%0.1f kHz: lock dropped while the tone was measured", rates[r] / 1000.0));
+    reg_expect(ADDRESS_STATUS, STATUS_LOCK, STATUS_LOCK, $sformatf("STATUS.lock at %0.1f kHz", rates[r] / 1000.0));
+  end
+endtask
+
+// ============================================================================
+// lockloss
+// ============================================================================
+
+// BCLK stops for 600 us at 192 kHz. The position runs into the write index
+// after about 112 requests, so requests leave the window, mute and irq
+// rise, and lock is lost. After the restart the tracker acquires again.
+task automatic test_lockloss();
+  logic [31:0] errors_start;
+  logic [31:0] errors_end;
+  logic [31:0] flags;
+  int mute_start;
+  bit locked;
+  bit seen;
+
+  deadline_us = 10000.0;
+  chip_reset(1000.0);
+  load_tone_limits();
+  u_spi.set_period(20.0);
+  coef_load_image();
+  u_spi.set_period(SCLK_PERIOD);
+  tracking_start(RATE_192K);
+  wait_for_lock("start", 3000000.0, locked);
+  if (!locked) begin
+    return;
+  end
+  check_tone("before the stop");
+  reg_write(ADDRESS_IRQ_FLAGS, '1);
+  check(irq === 1'b0, "irq high before the stop");
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_start);
+
+  u_source.stop();
+  note("BCLK stopped");
+  mute_start = mute_edges;
+  wait_for_irq(1'b1, 600000.0, seen);
+  check(seen, "irq did not rise after BCLK stopped");
+  note("irq high");
+  #(600000.0);
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_end);
+  reg_read(ADDRESS_IRQ_FLAGS, flags);
+  note($sformatf("%0d window errors, IRQ_FLAGS 0x%0h, mute changed %0d times", errors_end - errors_start, flags,
+                 mute_edges - mute_start));
+  check(mute === 1'b1 || mute_edges != mute_start, "mute never rose while BCLK was stopped");
+  check(errors_end > errors_start, "WINDOW_ERRORS did not count while BCLK was stopped");
+  check((flags & (IRQ_WINDOW_ERROR | IRQ_LOCK_LOST)) == (IRQ_WINDOW_ERROR | IRQ_LOCK_LOST),
+        $sformatf("IRQ_FLAGS 0x%0h while BCLK was stopped, window_error and lock_lost expected", flags));
+  check(lock === 1'b0, "lock high while BCLK is stopped");
+
+  u_source.start();
+  note("BCLK restarted");
+  wait_for_lock("restart", 3000000.0, locked);
+  reg_write(ADDRESS_IRQ_FLAGS, '1);
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_start);
+  check_tone("after the restart");
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_end);
+  check(errors_end == errors_start, $sformatf("%0d window errors after the lock returned", errors_end - errors_start));
+  check(irq === 1'b0 && mute === 1'b0 && lock === 1'b1, "irq, mute or lock wrong after the lock returned");
+
+  // mute_force acts at any time, within three MCLK cycles
+  ctrl_set(CTRL_MUTE_FORCE);
+  #(3.0 * MCLK_PERIOD + 50.0);
+  check(mute === 1'b1, "mute low three MCLK cycles after mute_force was set");
+  #(20000.0);
+  check(u_monitor.level(u_monitor.periods - 1, 0) >= 3 && u_monitor.level(u_monitor.periods - 1, 0) <= 5,
+        "channel 0 not idle around level 4 under mute_force");
+  ctrl_clear(CTRL_MUTE_FORCE);
+  #(3.0 * MCLK_PERIOD + 50.0);
+  check(mute === 1'b0, "mute high three MCLK cycles after mute_force was cleared");
+endtask
