@@ -12,13 +12,12 @@ module hb_interp (
   output logic             sample_valid
 );
 
-  localparam int FIRST_TAPS       = 6;
-  localparam int SECOND_TAPS      = 4;
   localparam int SUM_BITS         = 25;
   localparam int COEF_BITS        = 18;
   localparam int PRODUCT_BITS     = SUM_BITS + COEF_BITS;
   localparam int ACCUMULATOR_BITS = 44;
   localparam int COEF_SHIFT       = 17;
+  localparam int AGE_LIMIT        = 11;
 
   localparam logic signed [ACCUMULATOR_BITS-1:0] SAMPLE_MAX = (ACCUMULATOR_BITS'(1) <<< 23) - 1;
   localparam logic signed [ACCUMULATOR_BITS-1:0] SAMPLE_MIN = -(ACCUMULATOR_BITS'(1) <<< 23);
@@ -27,303 +26,277 @@ module hb_interp (
   // Schedule within the 64-cycle frame
   // ==========================================================================
 
-  // Cycle 0 shifts the new frame into the input history, cycles 1-24 run the
-  // first halfband, cycles 2-17 and 29-44 run the second halfband on the even
-  // and odd outputs of the first, and output (c, j) leaves in cycle 4 + 16 j + c.
-  localparam logic [5:0] FIRST_SHIFT  = 6'd0;
-  localparam logic [5:0] EVEN_START   = 6'd2;
-  localparam logic [5:0] ODD_START    = 6'd29;
-  localparam logic [5:0] GROUP_CYCLES = 6'd16;
+  // One multiplier serves both halfbands. The frame splits into sixteen
+  // blocks of four cycles, and cycle c of a block always handles channel c:
+  //
+  //   block  0      second halfband even phase, tap group 3 (of the frame before)
+  //   blocks 1-6    first halfband, tap pairs 0-5
+  //   blocks 9-12   second halfband odd phase, tap groups 0-3
+  //   blocks 13-15  second halfband even phase for the next frame, groups 0-2
+  //
+  // Output (c, j) leaves in cycle 4 + 16 j + c.
+  logic [3:0] block;
+  logic [1:0] lane;
+
+  assign block = frame_cycle[5:2];
+  assign lane  = frame_cycle[1:0];
+
+  // ==========================================================================
+  // Frame age since soft reset
+  // ==========================================================================
+
+  // Histories are not cleared. Each read is instead zeroed while the entry it
+  // stands for predates the soft reset, judged by the frame count since then.
+  logic [3:0] age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age <= '0;
+    end else if (soft_reset) begin
+      age <= '0;
+    end else if (frame_cycle == 6'd63 && age != 4'(AGE_LIMIT)) begin
+      age <= age + 1'b1;
+    end
+  end
 
   // ==========================================================================
   // Histories
   // ==========================================================================
 
-  // The second halfband sees its input as alternating even and odd outputs of
-  // the first. The even outputs are entries 6-9 of the input history, so only
-  // the odd outputs are stored, newest first, each shifted in when its channel
-  // finishes (cycles 9, 15, 21, 27), after that channel's even-group reads.
-  logic [3:0][2*FIRST_TAPS-1:0][23:0] first_history;
-  logic [3:0][SECOND_TAPS-1:0][23:0]  odd_history;
+  // All three histories circulate by one place every cycle, with the channels
+  // interleaved, so every read and write uses a fixed position. The lengths
+  // (30, 34 and 20) let a frame of 64 cycles advance each history by exactly
+  // one sample per channel; the spare places carry no data.
+  //
+  //   lower   input entries 0-5, written from frame_samples in cycles 0-3
+  //   upper   input entries 6-11, entry 5 moved over from lower in cycles 33-36
+  //   odd     first halfband odd outputs 0-3, written in cycles 27-30
+  //   result  second halfband even outputs, written in cycles 3-6
+  localparam int LOWER_LENGTH  = 30;
+  localparam int UPPER_LENGTH  = 34;
+  localparam int ODD_LENGTH    = 20;
+  localparam int RESULT_LENGTH = 4;
 
-  // During soft reset the input history shifts in zeros every cycle, which
-  // clears it within twelve cycles without a clear term on every bit.
+  logic [LOWER_LENGTH-1:0][23:0]  lower;
+  logic [UPPER_LENGTH-1:0][23:0]  upper;
+  logic [ODD_LENGTH-1:0][23:0]    odd;
+  logic [RESULT_LENGTH-1:0][23:0] result;
+  logic [23:0]                    lower_input;
+  logic [23:0]                    upper_input;
+  logic [23:0]                    odd_input;
+  logic [23:0]                    result_input;
+  logic [23:0]                    rounded;
+
+  // Channel c is taken in cycle c, so frame_samples must hold through cycle 3
+  assign lower_input  = (frame_cycle < 6'd4) ? frame_samples[lane] : lower[LOWER_LENGTH-1];
+  assign upper_input  = (frame_cycle >= 6'd33 && frame_cycle < 6'd37) ? lower[22] : upper[UPPER_LENGTH-1];
+  assign odd_input    = (frame_cycle >= 6'd27 && frame_cycle < 6'd31) ? rounded : odd[ODD_LENGTH-1];
+  assign result_input = (frame_cycle >= 6'd3 && frame_cycle < 6'd7) ? rounded : result[RESULT_LENGTH-1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_history <= '0;
-    end else if (soft_reset) begin
-      for (int c = 0; c < 4; c++) begin
-        first_history[c] <= {first_history[c][2*FIRST_TAPS-2:0], 24'd0};
-      end
-    end else if (frame_cycle == FIRST_SHIFT) begin
-      for (int c = 0; c < 4; c++) begin
-        first_history[c] <= {first_history[c][2*FIRST_TAPS-2:0], frame_samples[c]};
-      end
+      lower  <= '0;
+      upper  <= '0;
+      odd    <= '0;
+      result <= '0;
+    end else begin
+      lower  <= {lower[LOWER_LENGTH-2:0], lower_input};
+      upper  <= {upper[UPPER_LENGTH-2:0], upper_input};
+      odd    <= {odd[ODD_LENGTH-2:0], odd_input};
+      result <= {result[RESULT_LENGTH-2:0], result_input};
     end
   end
 
   // ==========================================================================
-  // First halfband sequencer
+  // Operand selection per block
   // ==========================================================================
 
-  logic       first_active;
-  logic [1:0] first_channel;
-  logic [2:0] first_tap;
+  // Oldest frame age at which each operand holds a sample taken after the
+  // soft reset; 15 marks an idle block.
+  function automatic logic [3:0] near_age(input logic [3:0] index);
+    case (index)
+      4'd0:    near_age = 4'd9;
+      4'd1:    near_age = 4'd5;
+      4'd2:    near_age = 4'd4;
+      4'd3:    near_age = 4'd3;
+      4'd4:    near_age = 4'd2;
+      4'd5:    near_age = 4'd1;
+      4'd6:    near_age = 4'd0;
+      4'd9:    near_age = 4'd6;
+      4'd10:   near_age = 4'd7;
+      4'd11:   near_age = 4'd8;
+      4'd12:   near_age = 4'd9;
+      4'd13:   near_age = 4'd5;
+      4'd14:   near_age = 4'd6;
+      4'd15:   near_age = 4'd7;
+      default: near_age = 4'd15;
+    endcase
+  endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_active  <= 1'b0;
-      first_channel <= '0;
-      first_tap     <= '0;
-    end else if (soft_reset) begin
-      first_active  <= 1'b0;
-      first_channel <= '0;
-      first_tap     <= '0;
-    end else if (frame_cycle == FIRST_SHIFT) begin
-      first_active  <= 1'b1;
-      first_channel <= '0;
-      first_tap     <= '0;
-    end else if (first_active) begin
-      if (first_tap == 3'(FIRST_TAPS - 1)) begin
-        first_tap     <= '0;
-        first_channel <= first_channel + 1'b1;
-        if (first_channel == 2'd3) begin
-          first_active <= 1'b0;
-        end
-      end else begin
-        first_tap <= first_tap + 1'b1;
-      end
+  function automatic logic [3:0] far_age(input logic [3:0] index);
+    case (index)
+      4'd0:    far_age = 4'd1;
+      4'd1:    far_age = 4'd6;
+      4'd2:    far_age = 4'd7;
+      4'd3:    far_age = 4'd8;
+      4'd4:    far_age = 4'd9;
+      4'd5:    far_age = 4'd10;
+      4'd6:    far_age = 4'd11;
+      4'd9:    far_age = 4'd3;
+      4'd10:   far_age = 4'd2;
+      4'd11:   far_age = 4'd1;
+      4'd12:   far_age = 4'd0;
+      4'd13:   far_age = 4'd3;
+      4'd14:   far_age = 4'd2;
+      4'd15:   far_age = 4'd1;
+      default: far_age = 4'd15;
+    endcase
+  endfunction
+
+  function automatic logic signed [COEF_BITS-1:0] coefficient(input logic [3:0] index);
+    case (index)
+      4'd1:    coefficient = 18'sd80910;
+      4'd2:    coefficient = -18'sd21009;
+      4'd3:    coefficient = 18'sd7511;
+      4'd4:    coefficient = -18'sd2339;
+      4'd5:    coefficient = 18'sd526;
+      4'd6:    coefficient = -18'sd63;
+      4'd9:    coefficient = 18'sd3502;
+      4'd10:   coefficient = 18'sd78744;
+      4'd11:   coefficient = -18'sd16312;
+      4'd12:   coefficient = -18'sd398;
+      4'd13:   coefficient = -18'sd398;
+      4'd14:   coefficient = -18'sd16312;
+      4'd15:   coefficient = 18'sd78744;
+      4'd0:    coefficient = 18'sd3502;
+      default: coefficient = '0;
+    endcase
+  endfunction
+
+  logic [23:0] near_source;
+  logic [23:0] far_source;
+  logic        near_valid;
+  logic        far_valid;
+  logic        first_pair;
+
+  // Near operand from lower (first halfband) or upper, far operand from upper
+  // (first halfband) or odd
+  always_comb begin
+    if (block >= 4'd1 && block <= 4'd6) begin
+      near_source = lower[23];
+      far_source  = upper[0];
+    end else if (block >= 4'd9 && block <= 4'd12) begin
+      near_source = upper[32];
+      far_source  = odd[0];
+    end else begin
+      near_source = upper[18];
+      far_source  = odd[16];
     end
   end
 
+  assign near_valid = !soft_reset && age >= near_age(block);
+  assign far_valid  = !soft_reset && age >= far_age(block);
+  assign first_pair = (block == 4'd1) || (block == 4'd9) || (block == 4'd13);
+
   // ==========================================================================
-  // Second halfband sequencer
+  // Multiply-accumulate
   // ==========================================================================
 
-  logic       second_active;
-  logic       second_group;
-  logic [3:0] second_step;
-  logic [5:0] even_offset;
-  logic [5:0] odd_offset;
+  // Four accumulators circulate like the histories, one per channel, so the
+  // sum of channel c reaches the adder together with the next product of
+  // channel c. A finished sum is in accumulator[1] three cycles after its
+  // last pair was read.
+  logic signed [23:0]                 near_operand;
+  logic signed [23:0]                 far_operand;
+  logic signed [SUM_BITS-1:0]         sum_q;
+  logic [3:0]                         block_q;
+  logic                               first_q;
+  logic signed [COEF_BITS-1:0]        multiplier;
+  logic signed [PRODUCT_BITS-1:0]     product;
+  logic [3:0][ACCUMULATOR_BITS-1:0]   accumulator;
+  logic signed [ACCUMULATOR_BITS-1:0] carried;
+  logic signed [ACCUMULATOR_BITS-1:0] total;
 
-  assign even_offset = frame_cycle - EVEN_START;
-  assign odd_offset  = frame_cycle - ODD_START;
+  assign near_operand = near_valid ? near_source : '0;
+  assign far_operand  = far_valid ? far_source : '0;
+
+  // Radix-4 Booth digits, constant within a block
+  assign multiplier = coefficient(block_q);
 
   always_comb begin
-    second_active = 1'b0;
-    second_group  = 1'b0;
-    second_step   = '0;
-    if (even_offset < GROUP_CYCLES) begin
-      second_active = 1'b1;
-      second_step   = even_offset[3:0];
-    end else if (odd_offset < GROUP_CYCLES) begin
-      second_active = 1'b1;
-      second_group  = 1'b1;
-      second_step   = odd_offset[3:0];
+    logic [COEF_BITS:0]         bits;
+    logic signed [SUM_BITS+1:0] partial;
+    bits    = {multiplier, 1'b0};
+    product = '0;
+    for (int i = 0; i < COEF_BITS / 2; i++) begin
+      case (bits[2*i +: 3])
+        3'b001, 3'b010: partial = (SUM_BITS+2)'(sum_q);
+        3'b011:         partial = (SUM_BITS+2)'(sum_q) <<< 1;
+        3'b100:         partial = -((SUM_BITS+2)'(sum_q) <<< 1);
+        3'b101, 3'b110: partial = -(SUM_BITS+2)'(sum_q);
+        default:        partial = '0;
+      endcase
+      product = product + (PRODUCT_BITS'(partial) <<< (2 * i));
+    end
+  end
+
+  assign carried = first_q ? '0 : accumulator[3];
+  assign total   = carried + ACCUMULATOR_BITS'(product);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_q       <= '0;
+      block_q     <= '0;
+      first_q     <= 1'b0;
+      accumulator <= '0;
+    end else begin
+      // pair sum
+      sum_q   <= SUM_BITS'(near_operand) + SUM_BITS'(far_operand);
+      block_q <= block;
+      first_q <= first_pair;
+
+      // multiply and accumulate
+      accumulator <= {accumulator[2:0], total};
     end
   end
 
   // ==========================================================================
-  // Coefficients
+  // Rounding
   // ==========================================================================
 
-  function automatic logic signed [COEF_BITS-1:0] first_coef(input logic [2:0] tap);
-    case (tap)
-      3'd0:    first_coef = 18'sd80910;
-      3'd1:    first_coef = -18'sd21009;
-      3'd2:    first_coef = 18'sd7511;
-      3'd3:    first_coef = -18'sd2339;
-      3'd4:    first_coef = 18'sd526;
-      default: first_coef = -18'sd63;
-    endcase
-  endfunction
-
-  function automatic logic signed [COEF_BITS-1:0] second_coef(input logic [1:0] tap);
-    case (tap)
-      2'd0:    second_coef = 18'sd78744;
-      2'd1:    second_coef = -18'sd16312;
-      2'd2:    second_coef = 18'sd3502;
-      default: second_coef = -18'sd398;
-    endcase
-  endfunction
-
-  function automatic logic signed [23:0] round_saturate(input logic signed [ACCUMULATOR_BITS-1:0] total);
-    logic signed [ACCUMULATOR_BITS-1:0] rounded;
-    rounded = (total + (ACCUMULATOR_BITS'(1) <<< (COEF_SHIFT - 1))) >>> COEF_SHIFT;
-    if (rounded > SAMPLE_MAX) begin
+  function automatic logic [23:0] round_saturate(input logic signed [ACCUMULATOR_BITS-1:0] value);
+    logic signed [ACCUMULATOR_BITS-1:0] shifted;
+    shifted = (value + (ACCUMULATOR_BITS'(1) <<< (COEF_SHIFT - 1))) >>> COEF_SHIFT;
+    if (shifted > SAMPLE_MAX) begin
       round_saturate = 24'h7FFFFF;
-    end else if (rounded < SAMPLE_MIN) begin
+    end else if (shifted < SAMPLE_MIN) begin
       round_saturate = 24'h800000;
     end else begin
-      round_saturate = rounded[23:0];
+      round_saturate = shifted[23:0];
     end
   endfunction
 
-  // ==========================================================================
-  // First halfband multiply-accumulate
-  // ==========================================================================
-
-  logic signed [SUM_BITS-1:0]         first_sum_q;
-  logic signed [COEF_BITS-1:0]        first_coef_q;
-  logic signed [PRODUCT_BITS-1:0]     first_product_q;
-  logic signed [ACCUMULATOR_BITS-1:0] first_accumulator_q;
-  logic [2:0]                         first_valid_q;
-  logic [1:0]                         first_begin_q;
-  logic [2:0]                         first_end_q;
-  logic [2:0][1:0]                    first_channel_q;
-  logic signed [23:0]                 first_near;
-  logic signed [23:0]                 first_far;
-
-  assign first_near = first_history[first_channel][3'(FIRST_TAPS - 1) - first_tap];
-  assign first_far  = first_history[first_channel][4'(FIRST_TAPS) + 4'(first_tap)];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_sum_q         <= '0;
-      first_coef_q        <= '0;
-      first_product_q     <= '0;
-      first_accumulator_q <= '0;
-      first_valid_q       <= '0;
-      first_begin_q       <= '0;
-      first_end_q         <= '0;
-      first_channel_q     <= '0;
-      odd_history         <= '0;
-    end else if (soft_reset) begin
-      first_sum_q         <= '0;
-      first_coef_q        <= '0;
-      first_product_q     <= '0;
-      first_accumulator_q <= '0;
-      first_valid_q       <= '0;
-      first_begin_q       <= '0;
-      first_end_q         <= '0;
-      first_channel_q     <= '0;
-      odd_history         <= '0;
-    end else begin
-      // pair sum
-      first_sum_q        <= SUM_BITS'(first_near) + SUM_BITS'(first_far);
-      first_coef_q       <= first_coef(first_tap);
-      first_valid_q      <= {first_valid_q[1:0], first_active};
-      first_begin_q      <= {first_begin_q[0], first_tap == '0};
-      first_end_q        <= {first_end_q[1:0], first_tap == 3'(FIRST_TAPS - 1)};
-      first_channel_q    <= {first_channel_q[1:0], first_channel};
-
-      // product
-      first_product_q <= first_sum_q * first_coef_q;
-
-      // accumulate
-      if (first_valid_q[1]) begin
-        if (first_begin_q[1]) begin
-          first_accumulator_q <= ACCUMULATOR_BITS'(first_product_q);
-        end else begin
-          first_accumulator_q <= first_accumulator_q + ACCUMULATOR_BITS'(first_product_q);
-        end
-      end
-
-      // round into the odd history of the channel
-      if (first_valid_q[2] && first_end_q[2]) begin
-        odd_history[first_channel_q[2]] <= {odd_history[first_channel_q[2]][SECOND_TAPS-2:0],
-                                            round_saturate(first_accumulator_q)};
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Second halfband multiply-accumulate
-  // ==========================================================================
-
-  logic signed [SUM_BITS-1:0]         second_sum_q;
-  logic signed [COEF_BITS-1:0]        second_coef_q;
-  logic signed [PRODUCT_BITS-1:0]     second_product_q;
-  logic signed [ACCUMULATOR_BITS-1:0] second_accumulator_q;
-  logic [2:0]                         second_valid_q;
-  logic [1:0]                         second_begin_q;
-  logic [2:0]                         second_end_q;
-  logic [2:0][1:0]                    second_channel_q;
-  logic [3:0][23:0]                   second_odd;
-  logic [1:0]                         second_channel;
-  logic [1:0]                         second_tap;
-  logic [2:0]                         near_slot;
-  logic [2:0]                         far_slot;
-  logic signed [23:0]                 second_near;
-  logic signed [23:0]                 second_far;
-
-  // Window entry n is an even output (input history 6 + n/2) or an odd output
-  // (odd history n/2), alternating, with the odd outputs first in the odd group.
-  function automatic logic [23:0] window(input logic [1:0] channel, input logic [2:0] slot, input logic group,
-                                         input logic [3:0][2*FIRST_TAPS-1:0][23:0] inputs,
-                                         input logic [3:0][SECOND_TAPS-1:0][23:0] odds);
-    if (slot[0] ^ group) begin
-      window = odds[channel][slot[2:1]];
-    end else begin
-      window = inputs[channel][4'(FIRST_TAPS) + 4'(slot[2:1])];
-    end
-  endfunction
-
-  assign second_channel = second_step[3:2];
-  assign second_tap     = second_step[1:0];
-  assign near_slot      = 3'(SECOND_TAPS - 1) - 3'(second_tap);
-  assign far_slot       = 3'(SECOND_TAPS) + 3'(second_tap);
-  assign second_near    = window(second_channel, near_slot, second_group, first_history, odd_history);
-  assign second_far     = window(second_channel, far_slot, second_group, first_history, odd_history);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      second_sum_q         <= '0;
-      second_coef_q        <= '0;
-      second_product_q     <= '0;
-      second_accumulator_q <= '0;
-      second_valid_q       <= '0;
-      second_begin_q       <= '0;
-      second_end_q         <= '0;
-      second_channel_q     <= '0;
-      second_odd           <= '0;
-    end else if (soft_reset) begin
-      second_sum_q         <= '0;
-      second_coef_q        <= '0;
-      second_product_q     <= '0;
-      second_accumulator_q <= '0;
-      second_valid_q       <= '0;
-      second_begin_q       <= '0;
-      second_end_q         <= '0;
-      second_channel_q     <= '0;
-      second_odd           <= '0;
-    end else begin
-      // pair sum
-      second_sum_q     <= SUM_BITS'(second_near) + SUM_BITS'(second_far);
-      second_coef_q    <= second_coef(second_tap);
-      second_valid_q   <= {second_valid_q[1:0], second_active};
-      second_begin_q   <= {second_begin_q[0], second_tap == '0};
-      second_end_q     <= {second_end_q[1:0], second_tap == 2'(SECOND_TAPS - 1)};
-      second_channel_q <= {second_channel_q[1:0], second_channel};
-
-      // product
-      second_product_q <= second_sum_q * second_coef_q;
-
-      // accumulate
-      if (second_valid_q[1]) begin
-        if (second_begin_q[1]) begin
-          second_accumulator_q <= ACCUMULATOR_BITS'(second_product_q);
-        end else begin
-          second_accumulator_q <= second_accumulator_q + ACCUMULATOR_BITS'(second_product_q);
-        end
-      end
-
-      // round into the odd-phase output
-      if (second_valid_q[2] && second_end_q[2]) begin
-        second_odd[second_channel_q[2]] <= round_saturate(second_accumulator_q);
-      end
-    end
-  end
+  assign rounded = round_saturate(accumulator[1]);
 
   // ==========================================================================
   // Output to the CIC
   // ==========================================================================
 
-  logic [1:0] output_channel;
-  logic       output_slot;
+  // Phase 0 is input entry 8, phase 1 the stored even-phase result, phase 2
+  // odd entry 2 and phase 3 the odd-phase result straight from rounding
+  logic        output_slot;
+  logic [23:0] output_value;
 
-  assign output_channel = 2'(frame_cycle[3:0] - 4'd3);
-  assign output_slot    = (frame_cycle[3:0] >= 4'd3) && (frame_cycle[3:0] <= 4'd6);
+  assign output_slot = (frame_cycle[3:0] >= 4'd3) && (frame_cycle[3:0] <= 4'd6);
+
+  always_comb begin
+    case (frame_cycle[5:4])
+      2'd0:    output_value = (age >= 4'd8) ? upper[25] : '0;
+      2'd1:    output_value = (age >= 4'd1) ? result[3] : '0;
+      2'd2:    output_value = (age >= 4'd2) ? odd[15] : '0;
+      default: output_value = rounded;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -335,13 +308,7 @@ module hb_interp (
     end else begin
       sample_valid <= output_slot;
       if (output_slot) begin
-        if (frame_cycle[4]) begin
-          sample <= second_odd[output_channel];
-        end else if (frame_cycle[5]) begin
-          sample <= odd_history[output_channel][2];
-        end else begin
-          sample <= first_history[output_channel][FIRST_TAPS + 2];
-        end
+        sample <= output_value;
       end
     end
   end
