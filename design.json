@@ -78,7 +78,9 @@
       "+test=resets",
       "+test=rates",
       "+test=lockloss",
-      "+test=mirror"
+      "+test=mirror",
+      "+test=dc",
+      "+test=handshake"
     ]
   },
   "spec": "doc/specification.rst",

@@ -310,15 +310,17 @@ module asrc_tb;
 
     #(100.0);
     case (test_name)
-      "workload": test_workload();
-      "spi":      test_spi();
-      "coefload": test_coefload();
-      "mbist":    test_mbist();
-      "resets":   test_resets();
-      "rates":    test_rates();
-      "lockloss": test_lockloss();
-      "mirror":   test_mirror();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":   test_workload();
+      "spi":        test_spi();
+      "coefload":   test_coefload();
+      "mbist":      test_mbist();
+      "resets":     test_resets();
+      "rates":      test_rates();
+      "lockloss":   test_lockloss();
+      "mirror":     test_mirror();
+      "dc":         test_dc();
+      "handshake":  test_handshake();
+      default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
@@ -343,6 +345,10 @@ module asrc_tb;
     if (u_monitor.rotation_errors + u_monitor.timing_errors > 0) begin
       $display("ERROR: element monitor: %0d rotation errors, %0d timing errors",
                u_monitor.rotation_errors, u_monitor.timing_errors);
+    end
+    if (u_monitor.periods > u_monitor.CAPACITY) begin
+      errors++;
+      $display("ERROR: element monitor kept %0d of %0d periods", u_monitor.CAPACITY, u_monitor.periods);
     end
     if (u_spi.misplaced_bits > 0) begin
       $display("ERROR: MISO was not 0 outside a data phase in %0d bits", u_spi.misplaced_bits);

@@ -25,6 +25,15 @@ task automatic wait_for_frames(input int target);
   end
 endtask
 
+// Time at which the source completed its newest frame
+real last_frame_time;
+real previous_frame_time;
+
+always @(u_source.frames_sent) begin
+  previous_frame_time = last_frame_time;
+  last_frame_time = $realtime;
+end
+
 // The element registers clear at any cycle, so the monitor stops first.
 task automatic mclk_reset_on();
   u_monitor.disarm();
@@ -60,6 +69,7 @@ localparam int SEARCH_PERIODS    = 2048;
 
 logic [15:0] expected_levels [EXPECTED_CAPACITY];
 int          expected_base;
+int          segment_start;
 
 task automatic fixed_segment(input string name, input logic [31:0] ratio, input int table_start,
                              output int frames_checked);
@@ -174,6 +184,7 @@ task automatic fixed_segment(input string name, input logic [31:0] ratio, input 
     return;
   end
   frames_checked = signal_frames;
+  segment_start = found;
   note($sformatf("%s: %0d element periods (%0d frames) match the model from period %0d", name, level_periods,
                  signal_frames, found));
 endtask
@@ -279,12 +290,88 @@ task automatic test_mirror();
 endtask
 
 // ============================================================================
+// dc
+// ============================================================================
+
+// Four DC levels at RATIO 0.5 - 37 x 2^-18, so f falls through its whole
+// range from 0. Beyond the comparison with the model, the element levels of
+// each channel must average to the same value in every window.
+localparam logic [31:0] DC_RATIO = 32'h0080_0000 - 32'd37 * 32'd64;
+
+task automatic test_dc();
+  logic [31:0] window_errors;
+  logic [31:0] underruns;
+  int frames_checked;
+  int table_start;
+  int skip;
+  int window;
+  int windows;
+  real tolerance;
+  real expected;
+  real mean;
+  real worst;
+
+  deadline_us = 4000.0;
+  chip_reset(1000.0);
+  reg_write(ADDRESS_IRQ_ENABLE, IRQ_UNDERRUN | IRQ_WINDOW_ERROR | IRQ_LOCK_LOST);
+  ctrl_clear(CTRL_TDM_SRST | CTRL_CORE_SRST);
+  #(500.0);
+  read_info("tests/cases/bench_dc_tdm_info.hex");
+  u_source.use_table("tests/cases/bench_dc_tdm.hex", int'(info_words[0]), 32'h7fff_ffff);
+  u_source.set_rate(RATE_192K);
+  u_source.start();
+  read_info("tests/cases/bench_dc_coef_info.hex");
+  u_spi.set_period(20.0);
+  coef_load_subset("tests/cases/bench_dc_coef.hex", int'(info_words[0]));
+  u_spi.set_period(SCLK_PERIOD);
+  table_start = u_source.frames_sent + 4;
+  u_source.set_table_start(table_start);
+  fixed_segment("dc", DC_RATIO, table_start, frames_checked);
+  check(frames_checked >= 128, $sformatf("%0d DC frames checked", frames_checked));
+
+  // window means once the back end has settled
+  read_info("tests/cases/bench_dc_limits_info.hex");
+  skip = int'(info_words[0]);
+  window = int'(info_words[1]);
+  windows = int'(info_words[2]);
+  tolerance = real'(int'(info_words[3])) / 1.0e6;
+  if (frames_checked > 0) begin
+    for (int c = 0; c < 4; c++) begin
+      expected = real'(int'(info_words[4 + c])) / 1.0e6;
+      worst = 0.0;
+      for (int w = 0; w < windows; w++) begin
+        mean = 0.0;
+        for (int j = 0; j < window; j++) begin
+          mean += real'(u_monitor.level(segment_start + skip + w * window + j, c) - 4) / 4.0;
+        end
+        mean = mean / real'(window);
+        worst = (mean - expected > worst) ? mean - expected : (expected - mean > worst) ? expected - mean : worst;
+        check(mean > expected - tolerance && mean < expected + tolerance,
+              $sformatf("channel %0d window %0d mean level %0.5f, expected %0.5f +- %0.5f", c, w, mean, expected,
+                        tolerance));
+      end
+      note($sformatf("channel %0d: %0d windows within %0.5f of %0.5f (limit %0.5f)", c, windows, worst, expected,
+                     tolerance));
+    end
+  end
+
+  reg_read(ADDRESS_WINDOW_ERRORS, window_errors);
+  reg_read(ADDRESS_UNDERRUNS, underruns);
+  check(window_errors == 0 && underruns == 0,
+        $sformatf("WINDOW_ERRORS %0d, UNDERRUNS %0d in DC traffic", window_errors, underruns));
+  check(irq === 1'b0, "irq high in DC traffic");
+endtask
+
+// ============================================================================
 // spi
 // ============================================================================
 
 task automatic test_spi();
   logic [31:0] words[];
   logic [31:0] pattern[];
+  logic [31:0] changed[];
+  logic [31:0] single[];
+  logic [31:0] data;
   bit seen;
 
   deadline_us = 1000.0;
@@ -358,6 +445,34 @@ task automatic test_spi();
     check(words[i] === ID_VALUE, $sformatf("ID read group %0d: 0x%08h", i, words[i]));
   end
 
+  // Each later read group follows a COEF_ADDR step the core has just made,
+  // and the held word before each group has the other MSB.
+  changed = new[4];
+  single = new[1];
+  changed[0] = 32'h0000_0001;
+  changed[1] = 32'h8000_0000;
+  changed[2] = 32'h7FFF_FFFF;
+  changed[3] = 32'hFFFF_FFFE;
+  coef_write_run(32'h50, changed, 4);
+  reg_write(ADDRESS_COEF_ADDR, 32'h50);
+  u_spi.read_stream(ADDRESS_COEF_DATA, words, 4);
+  for (int i = 0; i < 4; i++) begin
+    check(words[i][31] === changed[i][31], $sformatf("first data bit of read group %0d: %b", i, words[i][31]));
+    check(words[i] === changed[i], $sformatf("COEF_DATA read group %0d after a core step: 0x%08h, expected 0x%08h",
+                                             i, words[i], changed[i]));
+  end
+
+  // entry rewritten one transaction before its read
+  for (int i = 0; i < 4; i++) begin
+    reg_write(ADDRESS_COEF_ADDR, 32'h54);
+    single[0] = changed[i];
+    u_spi.write_stream(ADDRESS_COEF_DATA, single, 1);
+    reg_write(ADDRESS_COEF_ADDR, 32'h54);
+    reg_read(ADDRESS_COEF_DATA, data);
+    check(data[31] === changed[i][31], $sformatf("first data bit of a rewritten entry: %b", data[31]));
+    check(data === changed[i], $sformatf("rewritten entry read 0x%08h, expected 0x%08h", data, changed[i]));
+  end
+
   // read of a flag the core has just set
   reg_write(ADDRESS_IRQ_ENABLE, IRQ_MBIST_DONE);
   reg_write(ADDRESS_MBIST_CTRL, 32'h1);
@@ -374,7 +489,7 @@ task automatic test_spi();
   #(1000.0);
   rst_n = 1'b1;
   ctrl_shadow = CTRL_TDM_SRST | CTRL_CORE_SRST | CTRL_MCLK_SRST;
-  #(5.0);
+  #(1.0);
   reg_write(ADDRESS_EDGE_SLOPE, 32'hABC);
   reg_expect(ADDRESS_EDGE_SLOPE, 32'hABC, '1, "EDGE_SLOPE written right after rst_n");
   reg_expect(ADDRESS_RATIO, 32'h0080_0000, '1, "RATIO reset value");
@@ -593,9 +708,10 @@ task automatic test_resets();
   int seed;
   int dropped;
   real held;
+  real held_from;
   real delay;
 
-  deadline_us = 4000.0;
+  deadline_us = 5000.0;
   if (!$value$plusargs("seed=%d", seed)) begin
     seed = 1;
   end
@@ -638,11 +754,14 @@ task automatic test_resets();
   // core_srst held across frames: no frame is computed while it is held
   traffic_start();
   ctrl_set(CTRL_CORE_SRST);
+  held_from = $realtime;
   reg_read(ADDRESS_FRAMES, frames_before);
   #(6.0 * FRAME_PERIOD);
   reg_expect(ADDRESS_FRAMES, frames_before, '1, "FRAMES while core_srst is held");
   ctrl_clear(CTRL_CORE_SRST);
-  traffic_stop("core_srst held", 3, 9, 1, 9);
+  held = $realtime - held_from;
+  dropped = int'(held / FRAME_PERIOD);
+  traffic_stop($sformatf("core_srst held %0.1f us", held / 1000.0), dropped - 1, dropped + 2, 1, dropped + 2);
 
   // a march start during traffic is ignored
   traffic_start();
@@ -691,6 +810,269 @@ task automatic test_resets();
   ctrl_clear(CTRL_MCLK_SRST);
   #(16.0 * FRAME_PERIOD);
   traffic_stop("after rst_n", 0, 0, 0, 0);
+
+  // rst_n at its minimum length at a random point of a march
+  ctrl_set(CTRL_CORE_SRST);
+  ctrl_clear(CTRL_RS_EN);
+  reg_write(ADDRESS_MBIST_CTRL, 32'h1);
+  delay = real'($urandom_range(500, 40000));
+  #(delay);
+  note($sformatf("rst_n for 733 ns %0.3f us into a march", delay / 1000.0));
+  chip_reset(733.0);
+  reg_expect(ADDRESS_MBIST_STATUS, 32'h0, '1, "MBIST_STATUS after rst_n cut a march");
+  reg_expect(ADDRESS_STATUS, 32'h0, STATUS_MBIST_BUSY | STATUS_MBIST_DONE | STATUS_MBIST_PASS,
+             "STATUS after rst_n cut a march");
+  reg_write(ADDRESS_MBIST_CTRL, 32'h1);
+  #(50000.0);
+  reg_expect(ADDRESS_MBIST_STATUS, 32'h6, 32'hFFFF, "march after rst_n cut the previous one");
+
+  // rst_n at its minimum length with BCLK at 32 kHz, the clock that sets it
+  frame_index_after_reset();
+endtask
+
+// rst_n of 733 ns at a random point of a 32 kHz frame. The TDM receiver is
+// released in the middle of a frame, so index 0 is the frame after it.
+task automatic frame_index_after_reset();
+  real tdm_frame;
+  real delay;
+  real landing;
+  int first_frame;
+  int offset;
+
+  u_source.set_rate(32000.0);
+  tdm_frame = 256.0 * u_source.half_period;
+  wait_for_frames(u_source.frames_sent + 2);
+  delay = real'($urandom_range(0, int'(tdm_frame)));
+  #(delay);
+  note($sformatf("rst_n for 733 ns, %0.3f us into a 32 kHz frame", delay / 1000.0));
+  chip_reset(733.0);
+  reg_expect(ADDRESS_CTRL, 32'h7, '1, "CTRL after rst_n at 32 kHz");
+  reg_expect(ADDRESS_LAST_POSITION, 32'h0, '1, "LAST_POSITION after rst_n at 32 kHz");
+  reg_write(ADDRESS_RATIO, COUNTING_RATIO);
+  ctrl_set(CTRL_FIXED | CTRL_RS_EN);
+  @(u_source.frames_sent);
+  landing = $realtime + tdm_frame / 2.0;
+  first_frame = u_source.frames_sent + 1;
+  ctrl_write_at(landing, ctrl_shadow & ~(CTRL_TDM_SRST | CTRL_CORE_SRST));
+  wait_for_frames(u_source.frames_sent + 3);
+  measure_frame_offset(offset);
+  check(offset == first_frame % 256,
+        $sformatf("frame %0d of the source has index 0 after rst_n, expected frame %0d", offset, first_frame));
+  reg_expect(ADDRESS_WINDOW_ERRORS, 32'h0, '1, "WINDOW_ERRORS after rst_n at 32 kHz");
+endtask
+
+// ============================================================================
+// handshake
+// ============================================================================
+
+// CSN fall to the 40th rising SCLK edge of a write, where it is carried out
+localparam real SPI_LANDING = 50.0 + 39.5 * SCLK_PERIOD;
+localparam logic [31:0] COUNTING_STEP = COUNTING_RATIO >> 6;
+
+localparam int CORE_STEPS = 300;
+localparam int MCLK_STEPS = 64;
+localparam int TDM_STEPS  = 128;
+localparam int TDM_GROUP  = 8;
+
+int requests_made;
+
+task automatic ctrl_write_at(input real landing, input logic [31:0] value);
+  if ($realtime > landing - SPI_LANDING) begin
+    fail($sformatf("CTRL write meant for %0.3f us started late", landing / 1000.0));
+  end else begin
+    #(landing - SPI_LANDING - $realtime);
+  end
+  reg_write(ADDRESS_CTRL, value);
+endtask
+
+// Requests since the MCLK release and the whole start position, from
+// LAST_POSITION at COUNTING_RATIO while the MCLK domain is held.
+task automatic read_episode(output int requests, output logic [7:0] start_index);
+  logic [31:0] position;
+  logic [31:0] start;
+  reg_read(ADDRESS_LAST_POSITION, position);
+  requests = int'(position[16:0]) + 1;
+  start = (position - 32'(requests - 1) * COUNTING_STEP) & 32'h03ff_ffff;
+  check(start[17:0] == 0, $sformatf("LAST_POSITION 0x%07h is not %0d requests from a whole index", position,
+                                    requests - 1));
+  start_index = start[25:18];
+  requests_made += requests;
+endtask
+
+// Source frame number less the chip's frame index, mod 256. The MCLK domain
+// is released in the middle of a frame, so its first event is the next frame.
+task automatic measure_frame_offset(output int offset);
+  real tdm_frame;
+  real landing;
+  int event_frame;
+  int requests;
+  logic [7:0] start_index;
+
+  tdm_frame = 256.0 * u_source.half_period;
+  @(u_source.frames_sent);
+  event_frame = u_source.frames_sent + 1;
+  landing = $realtime + 1.5 * tdm_frame;
+  ctrl_write_at(landing, ctrl_shadow & ~CTRL_MCLK_SRST);
+  #(tdm_frame + 2.0 * FRAME_PERIOD);
+  mclk_reset_on();
+  read_episode(requests, start_index);
+  offset = ((event_frame - int'(start_index) - 64) % 256 + 256) % 256;
+endtask
+
+task automatic check_counters(input string what, input logic [31:0] frames_start, input logic [31:0] underruns_start,
+                              input logic [31:0] window_errors_start, input int requests);
+  logic [31:0] frames;
+  logic [31:0] underruns;
+  logic [31:0] window_errors;
+  read_counters(frames, underruns, window_errors);
+  note($sformatf("%s: %0d requests, %0d frames, %0d underruns, %0d window errors", what, requests,
+                 frames - frames_start, underruns - underruns_start, window_errors - window_errors_start));
+  check(int'(frames - frames_start) == requests && underruns == underruns_start &&
+        window_errors == window_errors_start,
+        $sformatf("%s: %0d requests gave %0d frames, %0d underruns, %0d window errors", what, requests,
+                  frames - frames_start, underruns - underruns_start, window_errors - window_errors_start));
+endtask
+
+// core_srst is held for three request periods less the 142-cycle frame
+// latency, so exactly three requests lose their result wherever the pulse
+// falls, give or take one at the edges of the jitter. Two of their underrun
+// flags ride on requests that reach the core while it is held and are not
+// taken, so each pulse counts one underrun. Steps are five request periods
+// and one core cycle apart, so the release moves through one request period
+// and the request toggle alternates between steps.
+task automatic sweep_core_release();
+  real origin;
+  real landing;
+  real hold;
+
+  hold = 3.0 * FRAME_PERIOD - 142.0 * core_period;
+  traffic_start();
+  origin = $realtime + SPI_LANDING + 1000.0;
+  for (int k = 0; k < CORE_STEPS; k++) begin
+    landing = origin + real'(k) * (5.0 * FRAME_PERIOD + core_period + 0.05);
+    ctrl_write_at(landing, ctrl_shadow | CTRL_CORE_SRST);
+    ctrl_write_at(landing + hold, ctrl_shadow & ~CTRL_CORE_SRST);
+  end
+  traffic_stop($sformatf("core_srst sweep of %0d releases", CORE_STEPS), 3 * CORE_STEPS - 8, 3 * CORE_STEPS + 8,
+               CORE_STEPS, CORE_STEPS);
+endtask
+
+// Each step releases the MCLK domain one MCLK cycle later, across the
+// completion of a TDM frame, and sets mclk_srst again at a fixed time, which
+// falls one MCLK cycle earlier in the request period each step. Every request
+// made must give a frame, and the first event after each release is the next
+// frame, or one completed within 500 ns of the release.
+task automatic sweep_mclk_reset();
+  logic [31:0] frames_start;
+  logic [31:0] underruns_start;
+  logic [31:0] window_errors_start;
+  logic [7:0] start_index;
+  real tdm_frame;
+  real origin;
+  real base;
+  real landing;
+  real completed_before;
+  real completed_after;
+  int offset;
+  int requests;
+  int event_frame;
+  int difference;
+  int late;
+  int early;
+
+  tdm_frame = 256.0 * u_source.half_period;
+  read_counters(frames_start, underruns_start, window_errors_start);
+  requests_made = 0;
+  measure_frame_offset(offset);
+  late = 0;
+  early = 0;
+  @(u_source.frames_sent);
+  origin = $realtime + 2.0 * tdm_frame;
+  for (int k = 0; k < MCLK_STEPS; k++) begin
+    base = origin + real'(k) * 6.0 * tdm_frame;
+    landing = base + real'(k - MCLK_STEPS / 2) * (MCLK_PERIOD + 0.6);
+    ctrl_write_at(landing, ctrl_shadow & ~CTRL_MCLK_SRST);
+    event_frame = u_source.frames_sent;
+    completed_before = last_frame_time;
+    if (last_frame_time > landing) begin
+      event_frame--;
+      completed_before = previous_frame_time;
+    end
+    completed_after = completed_before + tdm_frame;
+    ctrl_write_at(base + 6.0 * FRAME_PERIOD, ctrl_shadow | CTRL_MCLK_SRST);
+    read_episode(requests, start_index);
+    difference = ((event_frame - int'(start_index) - 64 - offset) % 256 + 256 + 128) % 256 - 128;
+    late += difference == 1;
+    early += difference == -1;
+    check(difference == 0 || (difference == 1 && landing - completed_before < 500.0) ||
+          (difference == -1 && completed_after - landing < 500.0),
+          $sformatf("MCLK release %0.0f ns after a frame: first event frame %0d off", landing - completed_before,
+                    difference));
+  end
+  note($sformatf("%0d MCLK releases: %0d took the frame before, %0d the frame after", MCLK_STEPS, late, early));
+  check_counters("mclk_srst sweep", frames_start, underruns_start, window_errors_start, requests_made);
+endtask
+
+// Each tdm_srst pulse is one TDM frame long and starts one BCLK cycle later
+// in the frame than the one before. It loses the frames completed under it
+// and the frame it cuts, two in all but the steps at the edges of the jitter.
+task automatic sweep_tdm_reset();
+  logic [31:0] frames_start;
+  logic [31:0] underruns_start;
+  logic [31:0] window_errors_start;
+  real tdm_frame;
+  real origin;
+  real landing;
+  int offset;
+  int previous;
+  int lost;
+  int total;
+  int k;
+
+  tdm_frame = 256.0 * u_source.half_period;
+  read_counters(frames_start, underruns_start, window_errors_start);
+  requests_made = 0;
+  measure_frame_offset(previous);
+  total = 0;
+  for (int g = 0; g < TDM_STEPS / TDM_GROUP; g++) begin
+    @(u_source.frames_sent);
+    origin = $realtime + tdm_frame;
+    for (int j = 0; j < TDM_GROUP; j++) begin
+      k = g * TDM_GROUP + j;
+      landing = origin + real'(j) * 2.0 * tdm_frame + real'(k) * (2.0 * u_source.half_period + 0.31);
+      ctrl_write_at(landing, ctrl_shadow | CTRL_TDM_SRST);
+      ctrl_write_at(landing + tdm_frame, ctrl_shadow & ~CTRL_TDM_SRST);
+    end
+    measure_frame_offset(offset);
+    lost = ((offset - previous) % 256 + 256) % 256;
+    total += lost;
+    check(lost >= TDM_GROUP && lost <= 3 * TDM_GROUP,
+          $sformatf("tdm_srst steps %0d to %0d lost %0d frames", g * TDM_GROUP, g * TDM_GROUP + TDM_GROUP - 1, lost));
+    previous = offset;
+  end
+  note($sformatf("%0d tdm_srst pulses lost %0d frames", TDM_STEPS, total));
+  check(total >= 2 * TDM_STEPS - 6 && total <= 2 * TDM_STEPS + 6,
+        $sformatf("%0d tdm_srst pulses lost %0d frames, expected %0d +- 6", TDM_STEPS, total, 2 * TDM_STEPS));
+  check_counters("tdm_srst sweep", frames_start, underruns_start, window_errors_start, requests_made);
+endtask
+
+task automatic test_handshake();
+  deadline_us = 12000.0;
+  chip_reset(1000.0);
+  reg_write(ADDRESS_RATIO, COUNTING_RATIO);
+  ctrl_clear(CTRL_TDM_SRST | CTRL_CORE_SRST);
+  ctrl_set(CTRL_FIXED | CTRL_RS_EN);
+  u_source.use_zero();
+  u_source.set_rate(RATE_192K);
+  u_source.start();
+  wait_for_frames(80);
+
+  sweep_core_release();
+  reg_expect(ADDRESS_IRQ_FLAGS, IRQ_UNDERRUN, IRQ_UNDERRUN | IRQ_WINDOW_ERROR, "IRQ_FLAGS after the core_srst sweep");
+  reg_write(ADDRESS_IRQ_FLAGS, '1);
+  sweep_mclk_reset();
+  sweep_tdm_reset();
+  reg_expect(ADDRESS_IRQ_FLAGS, 32'h0, IRQ_UNDERRUN | IRQ_WINDOW_ERROR, "IRQ_FLAGS after the MCLK and TDM sweeps");
 endtask
 
 // ============================================================================
@@ -821,37 +1203,104 @@ endtask
 // rates
 // ============================================================================
 
-// Tracking mode through 48, 44.1, 32, 96 and 192 kHz, changing the BCLK
-// period mid-stream. The whole image is loaded with SCLK at 20 ns in this
-// run only, to keep it within 2.6 ms.
-task automatic test_rates();
-  real rates[5] = '{48000.0, 44100.0, 32000.0, 96000.0, 192000.0};
+// Lag between the newest frame index and the read position, polled over a
+// time. The source has sent every frame since rst_n, so its count gives the
+// write index. Lock and WINDOW_ERRORS must stand still meanwhile.
+int lag_low;
+int lag_high;
+
+task automatic watch_lag(input string what, input real duration);
+  logic [31:0] position;
   logic [31:0] errors_start;
   logic [31:0] errors_end;
+  real start;
+  int sent;
+  int lag;
+  int lock_start;
+
+  start = $realtime;
+  lock_start = lock_edges;
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_start);
+  while ($realtime - start < duration) begin
+    sent = u_source.frames_sent;
+    reg_read(ADDRESS_LAST_POSITION, position);
+    lag = ((sent - 1 - int'(index_of(position))) % 256 + 256) % 256;
+    lag_low = lag < lag_low ? lag : lag_low;
+    lag_high = lag > lag_high ? lag : lag_high;
+    check(lag >= 8 && lag <= 120, $sformatf("%s: lag %0d outside 8..120", what, lag));
+  end
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_end);
+  check(errors_end == errors_start, $sformatf("%s: %0d window errors while locked", what, errors_end - errors_start));
+  check(lock_edges == lock_start && lock === 1'b1 && mute === 1'b0,
+        $sformatf("%s: lock changed %0d times, lock %b, mute %b", what, lock_edges - lock_start, lock, mute));
+endtask
+
+// Drift from ppm_from to ppm_to in 40 ppm steps, 50 us apart.
+task automatic drift(input real nominal, input int ppm_from, input int ppm_to);
+  int ppm;
+  ppm = ppm_from;
+  while (ppm != ppm_to) begin
+    ppm += ppm_to > ppm ? 40 : -40;
+    u_source.set_rate(nominal * (1.0 + real'(ppm) * 1.0e-6));
+    watch_lag($sformatf("%0d ppm", ppm), 50000.0);
+  end
+endtask
+
+// Tracking mode through steps of the BCLK period mid-stream, both ways
+// between 48 and 44.1 kHz and between 192 and 32 kHz, with 200 ppm of drift
+// either way at 192 kHz. A step may cost window errors until the tracker has
+// reacquired, and none after that. The whole image is loaded with SCLK at
+// 20 ns in this run only, to keep it within 2.6 ms.
+task automatic test_rates();
+  real rates[7] = '{48000.0, 44100.0, 48000.0, 96000.0, 192000.0, 32000.0, 192000.0};
+  logic [31:0] errors_start;
+  logic [31:0] errors_end;
+  string what;
+  real changed;
+  real settled;
   bit locked;
 
-  deadline_us = 24000.0;
+  deadline_us = 40000.0;
   chip_reset(1000.0);
   load_tone_limits();
   u_spi.set_period(20.0);
   coef_load_image();
   u_spi.set_period(SCLK_PERIOD);
+  changed = $realtime;
   tracking_start(rates[0]);
   foreach (rates[r]) begin
+    what = $sformatf("%0.1f kHz", rates[r] / 1000.0);
     if (r > 0) begin
       u_source.set_rate(rates[r]);
+      changed = $realtime;
     end
-    wait_for_lock($sformatf("%0.1f kHz", rates[r] / 1000.0), 4000000.0, locked);
+    wait_for_lock(what, 6000000.0, locked);
     if (!locked) begin
       continue;
     end
+
+    // The taps reach back 64 to 191 frames, so the tone is measured once 192
+    // frames at the new rate are in the history.
+    settled = changed + 192.0e9 / rates[r];
+    lag_low = 255;
+    lag_high = 0;
+    watch_lag(what, settled - $realtime > 100000.0 ? settled - $realtime : 100000.0);
     reg_read(ADDRESS_WINDOW_ERRORS, errors_start);
-    check_tone($sformatf("%0.1f kHz", rates[r] / 1000.0));
+    check_tone(what);
     reg_read(ADDRESS_WINDOW_ERRORS, errors_end);
-    check(errors_end == errors_start, $sformatf("%0.1f kHz: %0d window errors while locked", rates[r] / 1000.0,
-                                     errors_end - errors_start));
-    check(lock === 1'b1, $sformatf("%0.1f kHz: lock dropped while the tone was measured", rates[r] / 1000.0));
-    reg_expect(ADDRESS_STATUS, STATUS_LOCK, STATUS_LOCK, $sformatf("STATUS.lock at %0.1f kHz", rates[r] / 1000.0));
+    check(errors_end == errors_start, $sformatf("%s: %0d window errors while locked", what, errors_end - errors_start));
+    check(lock === 1'b1, $sformatf("%s: lock dropped while the tone was measured", what));
+    reg_expect(ADDRESS_STATUS, STATUS_LOCK, STATUS_LOCK, $sformatf("STATUS.lock at %s", what));
+
+    // drift, lock held throughout
+    if (r == 4) begin
+      drift(rates[r], 0, 200);
+      watch_lag("+200 ppm", 200000.0);
+      drift(rates[r], 200, -200);
+      watch_lag("-200 ppm", 200000.0);
+      drift(rates[r], -200, 0);
+    end
+    note($sformatf("%s: lag %0d to %0d", what, lag_low, lag_high));
   end
 endtask
 
@@ -859,16 +1308,25 @@ endtask
 // lockloss
 // ============================================================================
 
-// BCLK stops for 600 us at 192 kHz. The position runs into the write index
-// after about 112 requests, so requests leave the window, mute and irq
-// rise, and lock is lost. After the restart the tracker acquires again.
+// BCLK stops for 680 us at 192 kHz. The tracker's frame-event timeout of
+// 2,047 MCLK cycles drops lock about 32 requests after the last frame, while
+// the read position is still 48 samples behind the write index, so a stopped
+// BCLK gives no window error and no request until the tracker reacquires.
+localparam int EVENT_TIMEOUT = 2047;
+
 task automatic test_lockloss();
   logic [31:0] errors_start;
   logic [31:0] errors_end;
   logic [31:0] flags;
+  logic [31:0] position_frozen;
+  logic [31:0] frames_frozen;
+  logic [31:0] position;
+  logic [31:0] frames;
   int mute_start;
   bit locked;
   bit seen;
+  real stop_time;
+  real silence;
 
   deadline_us = 10000.0;
   chip_reset(1000.0);
@@ -886,31 +1344,54 @@ task automatic test_lockloss();
   check(irq === 1'b0, "irq high before the stop");
   reg_read(ADDRESS_WINDOW_ERRORS, errors_start);
 
+  // lock falls one timeout after the last frame
   u_source.stop();
+  stop_time = $realtime;
   note("BCLK stopped");
   mute_start = mute_edges;
-  wait_for_irq(1'b1, 600000.0, seen);
-  check(seen, "irq did not rise after BCLK stopped");
-  note("irq high");
-  #(600000.0);
+  while (lock === 1'b1 && $realtime - stop_time < 200000.0) begin
+    #(10.0);
+  end
+  silence = ($realtime - last_frame_time) / MCLK_PERIOD;
+  check(lock === 1'b0, "lock still high 200 us after BCLK stopped");
+  note($sformatf("lock fell %0.1f MCLK cycles after the last frame", silence));
+  check(silence > real'(EVENT_TIMEOUT - 8) && silence < real'(EVENT_TIMEOUT + 16),
+        $sformatf("lock fell %0.1f MCLK cycles after the last frame, timeout %0d", silence, EVENT_TIMEOUT));
+  wait_for_irq(1'b1, 1000.0, seen);
+  check(seen, "irq did not rise with lock_lost");
+  #(1000.0);
+  check(mute === 1'b1, "mute low 1 us after lock fell");
+
+  // no request while BCLK is stopped
+  #(20000.0);
+  reg_read(ADDRESS_LAST_POSITION, position_frozen);
+  reg_read(ADDRESS_FRAMES, frames_frozen);
+  #(500000.0);
+  reg_read(ADDRESS_LAST_POSITION, position);
+  reg_read(ADDRESS_FRAMES, frames);
+  check(position == position_frozen && frames == frames_frozen,
+        $sformatf("requests while BCLK is stopped: LAST_POSITION 0x%07h to 0x%07h, FRAMES %0d to %0d",
+                  position_frozen, position, frames_frozen, frames));
   reg_read(ADDRESS_WINDOW_ERRORS, errors_end);
   reg_read(ADDRESS_IRQ_FLAGS, flags);
   note($sformatf("%0d window errors, IRQ_FLAGS 0x%0h, mute changed %0d times", errors_end - errors_start, flags,
                  mute_edges - mute_start));
-  check(mute === 1'b1 || mute_edges != mute_start, "mute never rose while BCLK was stopped");
-  check(errors_end > errors_start, "WINDOW_ERRORS did not count while BCLK was stopped");
-  check((flags & (IRQ_WINDOW_ERROR | IRQ_LOCK_LOST)) == (IRQ_WINDOW_ERROR | IRQ_LOCK_LOST),
-        $sformatf("IRQ_FLAGS 0x%0h while BCLK was stopped, window_error and lock_lost expected", flags));
-  check(lock === 1'b0, "lock high while BCLK is stopped");
+  check(errors_end == errors_start, $sformatf("%0d window errors while BCLK was stopped",
+                                              errors_end - errors_start));
+  check((flags & (IRQ_WINDOW_ERROR | IRQ_LOCK_LOST)) == IRQ_LOCK_LOST,
+        $sformatf("IRQ_FLAGS 0x%0h while BCLK was stopped, lock_lost alone expected", flags));
+  check(irq === 1'b1 && mute === 1'b1 && lock === 1'b0 && mute_edges - mute_start == 1,
+        $sformatf("irq %b, mute %b (%0d changes), lock %b while BCLK is stopped", irq, mute,
+                  mute_edges - mute_start, lock));
 
   u_source.start();
   note("BCLK restarted");
   wait_for_lock("restart", 3000000.0, locked);
   reg_write(ADDRESS_IRQ_FLAGS, '1);
-  reg_read(ADDRESS_WINDOW_ERRORS, errors_start);
   check_tone("after the restart");
   reg_read(ADDRESS_WINDOW_ERRORS, errors_end);
-  check(errors_end == errors_start, $sformatf("%0d window errors after the lock returned", errors_end - errors_start));
+  check(errors_end == errors_start, $sformatf("%0d window errors from the stop to the tone after the restart",
+                                              errors_end - errors_start));
   check(irq === 1'b0 && mute === 1'b0 && lock === 1'b1, "irq, mute or lock wrong after the lock returned");
 
   // mute_force acts at any time, within three MCLK cycles

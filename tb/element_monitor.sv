@@ -5,7 +5,7 @@
 `timescale 1ns / 1ps
 
 module element_monitor #(
-  parameter int CAPACITY = 131072
+  parameter int CAPACITY = 262144
 ) (
   input logic mclk,
   input wire  [31:0] elements

@@ -116,7 +116,7 @@ def visited_phases(ratio, start, requests):
 # The bench places the signal at frame S, releases the MCLK domain, and reads
 # the first position i0. One expected stream is written for every start
 # i0 - S in [first_start, first_start + STARTS), each as long as the others.
-def fixed_segment(name, ratio, checked_frames, samples, table_offset, image, edge_slope):
+def fixed_segment(name, ratio, checked_frames, samples, table_offset, image, edge_slope, streams_out=None):
     """Writes the expected element levels and the run figures of one segment."""
     requests = checked_frames + LEAD_FRAMES + 4
     streams = []
@@ -134,6 +134,8 @@ def fixed_segment(name, ratio, checked_frames, samples, table_offset, image, edg
     packed = []
     for stream, _ in streams:
         packed += pack_levels(stream[:length])
+        if streams_out is not None:
+            streams_out.append(stream[:length])
 
     last_position = table_offset + FIRST_START + STARTS + requests * (ratio >> 6) / float(1 << FRACTION_BITS)
     assert last_position + 2 < len(samples), f"{name}: input table too short"
@@ -224,6 +226,59 @@ def tone_limits(image, edge_slope):
 
 
 # ----------------------------------------------------------------------------
+# DC at a ratio just off an exact one
+# ----------------------------------------------------------------------------
+
+# RATIO 0.5 - 37 x 2^-18 makes f fall by 37 at each request, from 0 at the
+# first request through 4059 and down across the whole range. Every tap sees
+# the DC from the first request on, so the resampler output must stay constant
+# within its coefficient error and the element levels average to the same
+# value in every window once the back end has settled.
+DC_RATIO    = 0x800000 - 37 * 64
+DC_LEVELS   = (0.55, -0.45, 0.25, -0.08)
+DC_LEAD     = 130
+DC_FRAMES   = 400
+DC_SETTLE   = 24
+DC_WINDOW   = 256
+MICRO       = 1.0e6
+
+
+def dc_segment(image, edge_slope):
+    samples = to_samples([np.full(DC_FRAMES, level) for level in DC_LEVELS])
+    write_hex("bench_dc_tdm.hex", frame_words(samples), 24)
+    write_info("dc_tdm", [len(samples)])
+    streams = []
+    pairs = fixed_segment("dc", DC_RATIO, 140, samples, DC_LEAD, image, edge_slope, streams)
+    write_subset("dc_coef", entries_for(pairs), image)
+
+    # resampler output against the DC, over every start the bench may see
+    worst = 0.0
+    for start in range(FIRST_START, FIRST_START + STARTS):
+        results = resample_segment(samples, DC_RATIO, DC_LEAD + start, 148, image, edge_slope)
+        for c in range(4):
+            values = np.asarray([frame[c] for frame in results], dtype=float) / FULL_SCALE
+            worst = max(worst, float(np.max(values) - np.min(values)))
+    bound = 8.4e-3 * max(abs(level) for level in DC_LEVELS)
+    assert worst <= bound, f"dc: resampler output moves {worst:.3e}, bound {bound:.3e}"
+
+    # window means of the element levels after the back end has settled
+    first = next(q for q, level in enumerate(streams[0]) if any(v != backend.LEVEL_IDLE for v in level))
+    skip = first + DC_SETTLE * PERIODS
+    windows = (len(streams[0]) - skip) // DC_WINDOW
+    means = np.zeros((len(streams), windows, 4))
+    for s, stream in enumerate(streams):
+        values = (np.asarray(stream, dtype=float) - backend.LEVEL_IDLE) / 4.0
+        for w in range(windows):
+            means[s, w] = np.mean(values[skip + w * DC_WINDOW:skip + (w + 1) * DC_WINDOW], axis=0)
+    expected = np.mean(means, axis=(0, 1))
+    tolerance = float(np.max(np.abs(means - expected))) + worst
+    write_info("dc_limits", [skip, DC_WINDOW, windows, int(round(tolerance * MICRO))]
+               + [int(round(value * MICRO)) for value in expected])
+    print(f"dc               resampler output moves {worst:.2e} FS (bound {bound:.2e}), {windows} windows "
+          f"of {DC_WINDOW} periods from period {skip}, means {np.round(expected, 5)} +- {tolerance:.5f}")
+
+
+# ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
@@ -259,6 +314,7 @@ def main():
     fixed_segment("mirror_half", HALF_RATIO, 142, table, 0, image, edge_slope)
     fixed_segment("mirror_largest", LARGEST_RATIO, 74, table, SEGMENT_GAP, image, edge_slope)
 
+    dc_segment(image, edge_slope)
     tone_limits(image, edge_slope)
 
 
