@@ -1,0 +1,734 @@
+##########################
+kosice-asrc specification
+##########################
+
+1 Design
+========
+
+kosice-asrc converts four 24-bit TDM channels at sample rates from 32 to
+192 kHz to 384 kHz with a polyphase resampler, raises them to 6.144 MHz with
+two halfband stages and a CIC interpolator, and drives 32 unit DAC elements
+through four fifth-order, nine-level noise shapers with data-weighted
+averaging. The chip is one flat level, ``asrc_chip``, in IHP SG13G2. It holds
+the 64 pads, the scan pad multiplexers and the core ``asrc_core``, which
+contains the logic and eight SRAM macros.
+
+A flat level was chosen because a lane is one history macro and about 4,400
+cells. Hardening it would fix the lane count and add abstracts and split IR
+and antenna budgets, with no gain in timing.
+
+1.1 Signal path
+---------------
+
+The units of the core are listed below in the order of the signal path. Each
+is one module in its own file.
+
+=================  ====================  ========  ====================================================================
+Module             Instance              Clock     Function
+=================  ====================  ========  ====================================================================
+``tdm_rx``         ``u_tdm``             tdm_bclk  deserializer, held frame words, frame index and frame toggle
+``hist_writer``    ``u_hist_writer``     core_clk  writes each frame into port A of the four history SRAMs
+``ratio_tracker``  ``u_tracker``         mclk      input position, second-order loop, lock, reacquisition, fixed ratio
+``frame_timer``    ``u_frame_timer``     mclk      frame tick every 64 MCLK cycles, request word, result intake
+``frame_ctrl``     ``u_frame_ctrl``      core_clk  request intake, window check, tap sequencer, frame monitor
+``coef_engine``    ``u_coef_engine``     core_clk  bank addressing, mirror, slope interpolation, broadcast
+``mac_lane``       ``g_lane[N].u_lane``  core_clk  history read, two-stage multiplier, carry-save accumulator, rounding
+``result_buffer``  ``u_result_buffer``   core_clk  two-frame result buffer read by the MCLK domain
+``hb_interp``      ``u_hb``              mclk      two halfband interpolators, 384 kHz to 1.536 MHz
+``cic_interp``     ``u_cic``             mclk      CIC interpolator by four, 1.536 to 6.144 MHz
+``noise_shaper``   ``u_shaper0..3``      mclk      fifth-order nine-level modulator, one per channel
+``dwa``            ``u_dwa0..3``         mclk      element rotation and element output registers
+``spi_slave``      ``u_spi``             spi_sclk  mode-0 shift logic and held request
+``reg_bank``       ``u_regs``            core_clk  registers, coefficient window, interrupt
+``mbist_ctrl``     ``u_mbist``           core_clk  march controller for all eight SRAMs
+=================  ====================  ========  ====================================================================
+
+SRAMs, clock gates, clock multiplexers and synchronizers are used only
+through the wrappers ``coef_sram``, ``hist_sram``, ``clock_gate``,
+``clock_mux``, ``sync_cell`` and ``reset_sync``.
+
+A completed TDM frame carries four samples and an 8-bit frame index.
+``hist_writer`` writes the samples at that index into the history SRAM of
+each channel, so the history holds the last 256 input samples of every
+channel. The ratio tracker keeps the position of the next output sample in
+input samples and, every 64 MCLK cycles (384 kHz), ``frame_timer`` sends it
+to the core as a request. The core computes one output sample per channel
+from 128 taps and places the four results in the result buffer. The MCLK
+domain takes them one frame later and passes them through the halfbands, the
+CIC and the noise shapers to the element outputs.
+
+1.2 Resampler arithmetic
+------------------------
+
+Input samples x are signed 24-bit values with full scale at 2\ :sup:`23`. A
+request holds the position of the output sample as an 8-bit history index i,
+a 6-bit phase p and a 12-bit fraction f. The output of one channel is
+
+    y = sat24((acc + 2\ :sup:`18`) >>> 19),  acc = sum over k = 0..127 of x[i - k] * hc(k)
+
+where hc(k) is the coefficient of tap k interpolated at prototype index
+n = 64 k + p with the stored entry e and fraction g of section 5.2:
+
+    hc(k) = sat20(coef[e] + ((g * slope[e] + 512) >>> 10))
+
+Shifts are arithmetic, and sat20 and sat24 saturate to the signed 20-bit and
+24-bit ranges. The accumulator has 51 bits, so the sum is exact for any
+image loaded over SPI. With eight lanes, lanes 2c and 2c+1 accumulate the
+even and odd taps of channel c, and their carry-save sums are added before
+the rounding above, so the result is bit-exact for both lane counts.
+
+The error bounds of an interpolated coefficient are listed below in units of
+its LSB (2\ :sup:`-19`). The reference model checks every coefficient over
+both halves, all 64 phases and f = 0, 1, 2048 and 4095 against them.
+
+==================================================  ========  ==========
+Source                                              Bound     Worst seen
+==================================================  ========  ==========
+coefficient, slope and product rounding             3.0 LSB   2.63 LSB
+linear interpolation against the continuous design  31.2 LSB
+total                                               34.2 LSB  31.9 LSB
+==================================================  ========  ==========
+
+With all 128 taps at full scale and the worst signs, the output error stays
+below 8.4e-3 of full scale (-41.6 dBFS). This is a coherent worst case set by
+the linear interpolation, not a noise floor.
+
+1.3 MCLK back end
+-----------------
+
+The back end runs on MCLK and takes the four 384 kHz results of each frame.
+Its stages are listed below.
+
+============  =========  ========================  ==========================================
+Stage         Rate out   Arithmetic                Function
+============  =========  ========================  ==========================================
+halfband 1    768 kHz    one multiplier, 24 of 64  23 taps, 107.5 dB image rejection
+halfband 2    1.536 MHz  one multiplier, 32 of 64  15 taps, 123 dB image rejection
+CIC           6.144 MHz  adders only               order 3, R = 4, M = 1, gain 16
+noise shaper  6.144 MHz  shifts and adders         fifth order, nine levels, saturating state
+DWA           6.144 MHz  none                      rotation over eight unit elements
+============  =========  ========================  ==========================================
+
+Both halfbands are symmetric with a centre tap of 1/2 and 18-bit
+coefficients at 2\ :sup:`-17`. Halfband 1 uses 80910, -21009, 7511, -2339,
+526 and -63, and halfband 2 uses 78744, -16312, 3502 and -398. Each output is
+y = sat24((acc + 2\ :sup:`16`) >>> 17) from a 44-bit accumulator. The
+passband is 0 to 86 kHz (0.45 x 192 kHz), with a ripple of 4e-6 in halfband 1.
+The CIC integrators wrap modulo 2\ :sup:`28`, and the output is
+(v + 8) >>> 4, which needs no saturation because every tap of its impulse
+response is positive.
+
+The noise shaper is a chain of five integrators with feedback and an input
+feed into every integrator, so its signal transfer is 1, and the peak gain of
+its noise transfer is 1.506. The input s is scaled by 3/4 (s - (s >>> 2)), so
+every 24-bit input stays in the stable range, and the shaper recovers after
+overload. The states x1 to x5 are 26 bits with an LSB of 2\ :sup:`-24` of
+full scale and saturate at twice full scale. With u = (scaled input) << 1,
+the level is L = clamp(((x5 + u + 2\ :sup:`21`) >>> 22) + 4, 0, 8), and each
+update is
+
+    x\ :sub:`i` = sat26(x\ :sub:`i` + a\ :sub:`i` u + (x\ :sub:`i-1` >>> s\ :sub:`i-1`) - a\ :sub:`i` ((L - 4) << 22))
+
+with the coefficients listed below. The middle term is absent for i = 1. L
+and the states are computed from the stored input, which then loads the new
+sample. Each product is a sum of arithmetic shifts, rounded down.
+
+=  ==================  ===========
+i  a\ :sub:`i`         s\ :sub:`i`
+=  ==================  ===========
+1  1 - 2^-2 - 2^-4     4
+2  2^-1 + 2^-3 + 2^-5  3
+3  2^-1 + 2^-3 - 2^-5  2
+4  2^-1 + 2^-3 + 2^-7  1
+5  1 - 2^-2 + 2^-4
+=  ==================  ===========
+
+The quantizer level L (0 to 8) stands for (L - 4) / 4 of full scale. In the
+reference model the states stay below 0.35 of full scale for tones up to
+0 dBFS, DC, full-scale squares and random samples, so the saturation is a
+safety net. The in-band (20 kHz) SQNR of the model through the whole back end
+is listed below for a 1031.25 Hz tone at the 384 kHz input.
+
+===========  ========
+Input level  SQNR
+===========  ========
+0 dBFS       146.3 dB
+-1 dBFS      146.9 dB
+-6 dBFS      147.8 dB
+-60 dBFS     90.0 dB
+===========  ========
+
+An element period is four MCLK cycles. Noise shaper c updates at the end of
+cycle c of the period, so each quantizer-to-feedback loop closes in one MCLK
+cycle without a multicycle path. The DWA of each channel sets elements p,
+p + 1 up to p + L - 1 (mod 8) to 1 and then moves its pointer to
+p = (p + L) mod 8. All 32 element output registers load together at the end
+of cycle 0 of the period and hold until the end of cycle 0 of the next.
+Periods are counted from the first one after the MCLK domain leaves reset,
+and the element word of period q is output q of the reference model, which
+starts with level 4 on every channel. A CIC output of period q sets the
+element word of period q + 3.
+
+The chip mutes while the MCLK domain is in reset, while ``mute_force`` is
+set, while the tracker is not locked, and for the frame of a window error.
+The noise-shaper inputs are then forced to zero, and the outputs idle around
+level 4. The bit-exact numerics are those of the reference model.
+
+2 Clocks and modes
+==================
+
+2.1 Clocks
+----------
+
+The chip has four clock pins and one forwarded clock. All four pin clocks are
+mutually asynchronous. The SDC names and periods are listed below.
+
+=========  ===================  ===========  ===============================================================
+SDC clock  Source               Period (ns)  Registers
+=========  ===================  ===========  ===============================================================
+core_clk   pad ``core_clk``     8.695        history writes, coefficient engine, MAC lanes, registers, MBIST
+mclk       pad ``mclk``         40.69        tracker, frame timer, halfbands, CIC, noise shapers, DWA
+tdm_bclk   pad ``tdm_bclk``     40.69        TDM receiver (128 fs, so 244.14 ns at 32 kHz)
+spi_sclk   pad ``spi_sclk``     100          SPI shift logic
+elem_clk   output ``elem_clk``  40.69        generated from mclk, divided by 1 (forwarded MCLK)
+=========  ===================  ===========  ===============================================================
+
+In shift mode ``core_clk`` runs at 25 MHz (40 ns). The setup uncertainty is
+3% of each period and the hold uncertainty is 50 ps.
+
+2.2 Modes
+---------
+
+The three sign-off modes are set by case analysis, as listed below.
+
+=====  =============  ===========  ==================  ========
+Mode   ``test_mode``  ``scan_en``  MBIST run register  core_clk
+=====  =============  ===========  ==================  ========
+func   0              0            0                   8.695 ns
+shift  1              1            free                40 ns
+mbist  0              0            1                   8.695 ns
+=====  =============  ===========  ==================  ========
+
+The MBIST run register is the flop ``u_core/u_mbist/run_q``. Every BIST
+output of ``mbist_ctrl`` is gated with it, so in func the SRAM BIST pins are
+constant and their paths drop out, and in mbist the paths through the BIST
+pins are timed at 115 MHz. The SRAM Liberty has no arcs on BIST_EN and times
+DOUT only from the functional clock pin. For that reason each SRAM wrapper
+drives CLK and BIST_CLK from one net, and the BIST_EN changes are made safe
+by idle cycles (section 12).
+
+In ``test_mode`` the clock multiplexers (``clock_mux``) clock every mclk,
+tdm_bclk and spi_sclk register from ``core_clk``, the reset synchronizers
+pass ``rst_n`` straight through, and the SPI shift logic is reset by
+``rst_n`` alone. Clock gates take ``scan_en`` as their test enable.
+
+3 Resets
+========
+
+3.1 What each reset clears
+--------------------------
+
+``rst_n`` resets the whole chip. It is asserted asynchronously in every
+domain and released through a ``reset_sync`` in the core, MCLK and BCLK
+domains (``rst_core_n``, ``rst_mclk_n``, ``rst_bclk_n``). The SPI shift logic
+is reset while ``rst_n`` is low or ``spi_csn`` is high and is released
+asynchronously, which is safe because SCLK is idle while ``spi_csn`` is high.
+The soft resets are bits of CTRL. Each one clears the datapath of one domain
+alone, as listed below.
+
+================  ========  ==================================================  ===================================================================
+Reset             Domain    Clears                                              Keeps
+================  ========  ==================================================  ===================================================================
+``rst_n``         all       every register, MBIST results included              SRAM contents
+``spi_csn`` high  spi_sclk  bit position, shift register, MISO                  held request and its toggle
+``tdm_srst``      tdm_bclk  frame position (bit counter, fsync history)         held samples, frame index, frame toggle
+``core_srst``     core_clk  ``frame_ctrl``, engine frame path, lanes            ``hist_writer``, registers, coefficient access, MBIST, held results
+``mclk_srst``     mclk      tracker, frame timer, halfbands, CIC, shapers, DWA  request word and toggle, result synchronizer and reference
+================  ========  ==================================================  ===================================================================
+
+A soft reset never clears a crossing toggle, its receiving synchronizer and
+reference flop, a held word or the TDM frame index, which only ``rst_n``
+resets. When a soft reset ends, the receiving side of each crossing takes the
+synchronized toggle value it holds at that moment as its reference. A toggle
+change that reaches it later is a new transfer and is accepted, even in the
+first cycle after the reset. A reset of one side therefore never creates or
+loses a transfer. ``tdm_srst`` and ``mclk_srst`` reach their domains through
+a ``sync_cell`` on the inverted bit, so each domain also stays held for two
+cycles after ``rst_n`` is released. ``core_srst`` is a core-domain bit and
+clears the frame datapath of the core at the next edge. ``hist_writer`` keeps
+writing frames during ``core_srst``, so the history stays whole and the
+first request after the release passes the window check. It pauses only
+while a march runs, and then writes the newest frame that arrived.
+
+Because ``rst_n`` clears the registers that drive the SRAM inputs
+asynchronously, a word written in the cycle in which ``rst_n`` falls may be
+corrupted. The coefficient image is reloaded after an ``rst_n`` that
+interrupted a coefficient load. During resampling the coefficient SRAMs are
+only read, so their contents are safe.
+
+3.2 Minimum lengths
+-------------------
+
+Each reset must last for three edges of every clock it clears and for every
+handshake it interrupts. Three edges cover the two synchronizer stages and
+the clearing edge of a soft reset, and they flush an SRAM access in flight
+(request, macro, capture) under ``rst_n``. The slowest clock is BCLK at
+32 kHz x 128 = 4.096 MHz (244.14 ns). SCLK needs no edges because the SPI
+reset acts without a clock. The figures are listed below.
+
+=============  ========================  =========================================================  ========
+Reset          Three edges               Handshake it interrupts                                    Minimum
+=============  ========================  =========================================================  ========
+``rst_n``      3 x 244.14 ns = 732.4 ns  none inside, both ends are cleared                         733 ns
+``tdm_srst``   3 x 244.14 ns = 732.4 ns  none, the partial frame is dropped                         733 ns
+``core_srst``  3 x 8.695 ns = 26.1 ns    none, the frame in progress is dropped                     27 ns
+``mclk_srst``  3 x 40.69 ns = 122.1 ns   request in flight, 8.7 + 160 x 8.695 + 122.1 = 1,522.0 ns  1,645 ns
+=============  ========================  =========================================================  ========
+
+The request handshake under ``mclk_srst`` lasts one core cycle to the first
+synchronizer stage, at most 160 core cycles of frame latency and three MCLK
+edges to take the result toggle, so its result returns while the reset is
+still held. The same length covers the 16 MCLK cycles that the halfband 1
+history needs to fill with zeros. ``rst_n`` must rise while ``spi_csn`` is
+high, because the SPI shift logic is released asynchronously and an SPI
+transaction that it interrupted is lost. Two CTRL writes are at least 32
+SCLK periods apart (3.2 us at 10 MHz), so a soft reset that one write sets
+and the next clears always meets its minimum. ``tdm_srst`` acts only while
+BCLK runs.
+
+3.3 Ports during reset
+----------------------
+
+No port accepts a transfer while the logic behind it is in reset. The
+behaviour of each port is listed below.
+
+===============  =================================  ========================================================
+Port             Held by                            Behaviour
+===============  =================================  ========================================================
+TDM input        ``rst_n``, ``tdm_srst``            no frame is received
+SPI              ``rst_n``                          no transaction is received
+COEF_DATA        ``rst_n``, ``rs_en`` = 1, a march  access dropped, a read returns 0, COEF_ADDR is unchanged
+Frame requests   ``rst_n``, ``core_srst``           not answered, the MCLK side counts an underrun
+Frame results    ``rst_n``, ``mclk_srst``           not taken
+Element outputs  ``rst_n``, ``mclk_srst``           all 0
+===============  =================================  ========================================================
+
+Registers are reset by ``rst_n`` only and accept SPI accesses during every
+soft reset. The coefficient access path is reset by ``rst_n`` only, so
+coefficients are loaded while ``core_srst`` = 1 and ``rs_en`` = 0.
+
+4 Clock domain crossings
+========================
+
+Every crossing uses one of the schemes below. Synchronizers are two flops
+behind the ``sync_cell`` wrapper, with reset 0. Every path between two clocks
+is bounded by the shorter of their periods, so a held word settles before the
+synchronizer releases its toggle.
+
+========  ========  ==============================================  ==================================================
+From      To        Data                                            Scheme
+========  ========  ==============================================  ==================================================
+tdm_bclk  core_clk  four samples and frame index                    held for 128 BCLK, toggle synchronized
+tdm_bclk  mclk      frame event and frame index, for the tracker    held for 128 BCLK, toggle synchronized
+mclk      core_clk  request word {underrun_prev, i, p, f}, 27 bits  held for 64 MCLK, toggle synchronized
+core_clk  mclk      four results and window_error per frame         two-frame buffer, toggle synchronized
+spi_sclk  core_clk  read flag, address, write data                  held word, toggle synchronized
+core_clk  spi_sclk  read data                                       held register, loaded during the turnaround
+core_clk  mclk      RATIO, LOOP, ``fixed_ratio``                    static, changed only under ``mclk_srst``
+core_clk  mclk      ``mute_force``, ``mclk_srst``                   level, ``sync_cell``
+core_clk  tdm_bclk  ``tdm_srst``                                    level, ``sync_cell``
+mclk      core_clk  ``lock``                                        level, ``sync_cell``
+pad       core_clk  ``rst_n``                                       asynchronous assert, synchronized release
+pad       mclk      ``rst_n``                                       asynchronous assert, synchronized release
+pad       tdm_bclk  ``rst_n``                                       asynchronous assert, synchronized release
+pad       spi_sclk  ``rst_n`` or ``spi_csn`` high                   asynchronous assert and release while SCLK is idle
+========  ========  ==============================================  ==================================================
+
+The underrun count crosses into the core in the ``underrun_prev`` bit of the
+next request word. Results go through the buffer slot s, which is the value
+of ``request_toggle`` after the flip that raised the request. The core writes
+the slot and then sets ``result_toggle`` to s. At the next tick the MCLK
+side takes the result when the synchronized ``result_toggle`` has changed
+since the request and equals s, and otherwise counts an underrun and repeats
+the previous samples. The MCLK side reads slot s during the next request
+period while the core writes the other slot.
+
+5 Memories
+==========
+
+5.1 Instances
+-------------
+
+The SRAMs are kit macros behind wrappers. The macro inside each wrapper is
+named ``u_macro``.
+
+====================  ===============================  =================================================
+Instance              Macro                            Contents
+====================  ===============================  =================================================
+``u_coef0..u_coef3``  RM_IHPSG13_1P_512x64_c2_bm_bist  coefficient entries, two per 64-bit word
+``u_hist0..u_hist3``  RM_IHPSG13_2P_256x32_c2_bm_bist  history of channel c, port A writes, port B reads
+====================  ===============================  =================================================
+
+The registers that drive the macro inputs update at edge n, the macro
+samples them at edge n + 1, and the capture flops (``dout_q``) take DOUT at
+edge n + 2 with no logic in between, in every mode. A read requested in
+cycle n is thus visible in cycle n + 2. The DLY pins are tied to 1.
+
+5.2 Coefficient image
+---------------------
+
+The prototype h[m] has 8,192 taps (64 phases x 128 taps) and even-length
+symmetry, h[m] = h[8191 - m]. Its index is n = 64 k + p for tap k (0 to 127)
+and phase p (0 to 63). Only the first half is stored, as entries e = 0 to
+4095 of 32 bits, listed below.
+
+========  =====  =============  ==================================================
+Field     Bits   Scale          Value
+========  =====  =============  ==================================================
+coef[e]   31:12  2\ :sup:`-19`  round(h[e] x 2\ :sup:`19`), signed, peak below 1.0
+slope[e]  11:0   2\ :sup:`-17`  round((h[e+1] - h[e]) x 2\ :sup:`17`), signed
+========  =====  =============  ==================================================
+
+The prototype is a Kaiser-windowed (beta 9.0) lowpass with its cutoff at
+0.42 of the input rate, scaled so that each polyphase branch sums to 1. Its
+peak is 0.84. The slope would need about 15 bits at the coefficient scale, so
+it has its own coarser scale. The largest slope grows with the square of the
+cutoff, and 12 bits at 2\ :sup:`-17` allow a cutoff up to about 0.427 of the
+input rate. The generator asserts that every slope fits (the image spans
+-759 to 1980), and slope[4095] = 0 because h[4096] = h[4095]. The committed
+image has h[0] below half an LSB, so its EDGE_SLOPE is 0.
+
+The taps k < 64 read entry e = n with fraction g = f. The mirrored taps
+k >= 64 read entry e = 8190 - n with g = 4096 - f when f is not zero, and
+entry e = 8191 - n with g = 0 when f is zero, because 4096 does not fit the
+12-bit fraction. Entry -1 (n = 8191 with f not zero) is not stored. It reads
+as coefficient 0 with the slope in EDGE_SLOPE, which the image sets to
+round(h[0] x 2\ :sup:`17`).
+
+Writing entry e as 64 r + q (row r and column q, both 0 to 63), the engine
+decodes each tap as listed below.
+
+========================  =======  ========  ==========
+Case                      Row r    Column q  Fraction g
+========================  =======  ========  ==========
+k < 64                    k        p         f
+k >= 64, f = 0            127 - k  63 - p    0
+k >= 64, f not 0, p < 63  127 - k  62 - p    4096 - f
+k >= 64, f not 0, p = 63  126 - k  63        4096 - f
+========================  =======  ========  ==========
+
+For k = 127 the last case gives row -1, which is the edge entry and reads no
+SRAM.
+
+Entry e is stored in bank b = (e >> 6) & 3, at word
+((e >> 8) << 5) | ((e & 63) >> 1), in half e & 1 (half 0 is bits 31:0 and
+half 1 is bits 63:32). Taps 2j and 2j + 1 always sit in different banks, so
+eight lanes can read both in one cycle. Only taps 63 and 64 can share a
+bank, and they are never read in one cycle.
+
+5.3 History
+-----------
+
+History word j of ``u_hist<c>`` holds the sample of channel c from the frame
+with index j in bits 23:0. Bits 31:24 are written as zero. Lane c reads port
+B at (i - k) mod 256 for tap k. With eight lanes, port A reads the second
+tap, and ``hist_writer`` writes only in the idle part of the frame.
+
+``frame_ctrl`` checks each request before it reads the history. The lag
+(last written index - i) mod 256 must lie between 8 and 120. The 128 taps
+then read addresses from i - 127 to i, which are at least seven addresses
+away from the next write address, so a port A write and a port B read never
+meet on one address. A request outside the window gives zero results with
+``window_error`` = 1, is counted in WINDOW_ERRORS and raises the interrupt
+flag, and the MCLK side mutes that frame and makes the tracker reacquire.
+This happens on start-up races, on rate steps that outrun the loop, after a
+TDM soft reset and for results computed before a reacquisition jump. A
+stopped BCLK does not reach the check, because the tracker times out first
+(section 6) and raises no requests until it has reacquired.
+
+6 Ratio tracker
+===============
+
+The tracker keeps the input position as an NCO of 38 bits (8 integer and 30
+fraction bits, in input samples). Every MCLK cycle it adds the ratio
+fs_in / fs_out, which is the top 24 bits of a 40-bit rate register, in units
+of 2\ :sup:`-30` sample. The position thus advances by the ratio in units of
+2\ :sup:`-24` at each tick of 64 cycles. A request carries bits 37:12 of the
+position as {i, p, f}.
+
+Each TDM frame event brings its frame index. At every event the tracker
+takes the phase error e = ((index - 64) << 30) - position and corrects
+through a second-order (PI) loop. The position gains e >>> kp_shift and the
+40-bit rate gains e >>> ki_shift, saturating. The position is thus held 64
+samples behind the newest frame index, in the middle of the free history, so
+the 128-tap window stays clear of the write index through drift, jitter and
+rate steps. The loop settings are listed below.
+
+============  =====  =====================================================
+Field         Reset  Meaning
+============  =====  =====================================================
+``kp_shift``  8      proportional gain 2^-kp_shift
+``ki_shift``  12     integral gain 2^-(ki_shift + 10) samples per tick
+threshold     32     lock threshold in units of 2^-10 sample (1/32 sample)
+============  =====  =====================================================
+
+``lock`` is set after 64 consecutive events with abs(e) within the
+threshold. Lock is lost when abs(e) exceeds eight times the threshold, when
+no frame event comes for 2,047 MCLK cycles (a stopped BCLK), or when a
+window error arrives.
+The tracker then stops raising requests and reacquires. It counts MCLK
+cycles and frames from one event to the first event at least 32,768 cycles
+later, presets the rate to floor(frames x 2\ :sup:`30` / cycles), and at the
+next event sets the position to (index - 64) << 30 and runs the loop again.
+The reference model locks in 1.7 ms at 192 kHz, 2.7 ms at 48 kHz, 2.8 ms at
+44.1 kHz and 3.4 ms at 32 kHz, with a lag of 64 to 65 samples.
+
+With the lag at 64, the 128 taps use input samples 64 to 191 behind the
+newest, so the resampler delays the signal by about 128 input samples. After
+a start or a rate change the output is settled once 192 new input frames
+have arrived (6.0 ms at 32 kHz).
+
+In fixed-ratio mode (CTRL.fixed_ratio = 1) the loop is open. At the first
+event after ``mclk_srst`` ends, the position is set to (index - 64) << 30
+and ``lock`` is set. The position then advances by RATIO at every tick, so
+request n holds bits 31:6 of ((index - 64) << 24) + n x RATIO (mod 2\
+:sup:`32`). A window error realigns the position in the same way at the next
+event. RATIO, LOOP and ``fixed_ratio`` are changed only while ``mclk_srst``
+= 1.
+
+7 Frame latency and throughput
+==============================
+
+A frame period is 64 MCLK cycles, 2,604.2 ns, which is 299 whole core
+cycles. The resampler needs 4 x 128 = 512 tap products per frame, so a frame
+takes about 512 / LANES + 20 core cycles. The frame latency, counted from
+the edge at which the first synchronizer stage of ``request_toggle`` changes
+to the flip of ``result_toggle``, must be at most 160 core cycles with four
+lanes. The planned budget with four lanes is listed below.
+
+=======================================  ===========
+Step                                     Core cycles
+=======================================  ===========
+request synchronizer and start           4
+pipeline fill, stages A to B             8
+128 taps                                 128
+multiplier drain and carry-save resolve  4
+round, saturate, write to the buffer     2
+total                                    146
+=======================================  ===========
+
+The implemented schedule is listed below, in edges after Q, the edge at
+which the synchronizer output changes (its first stage changed at Q - 1).
+With four lanes tap k enters stage A at Q + 3 + k.
+
+=======  ======  ============================================================
+Edge     Stage   Work
+=======  ======  ============================================================
+Q + 1    intake  held request captured, clock gates opened
+Q + 2    S       window check, first tap issued
+Q + 3    A       bank input registers beside each SRAM, tap decode
+Q + 4    R       SRAM read, 6.4 to 6.7 ns from clock at the slow corner
+Q + 5    C       capture flops at the SRAM DOUT pins
+Q + 6    M       transport to the engine, bank and half select, edge entry
+Q + 7    I1      fraction times slope, plus coefficient, as a carry-save pair
+Q + 8    I2      add, shift and saturate into the broadcast register
+Q + 9    B       coefficient register at each lane, history data captured
+Q + 10   M1      24 x 20 product reduced to a carry-save pair
+Q + 11   M2      carry-save accumulate, tap 127 at Q + 138
+Q + 139  D1      rounding offset, partner lane sum, low 26 bits added
+Q + 140  D2      high 25 bits added, shift, saturate
+Q + 141  buffer  result slot written, ``result_toggle`` set
+=======  ======  ============================================================
+
+The latency is therefore 142 core cycles with four lanes and 78 with eight,
+as the resampler bench measures. The top-level workload run reads 142 from
+LATENCY_MAX, with no underrun in 136 frames. A request that gives
+a window error, or comes while ``rs_en`` = 0, is answered at Q + 3 with a
+latency of 4. Two lanes would take 256 + 20 cycles and break the target, so
+the RTL accepts only four and eight lanes. Four are used, because eight add
+about 17,700 cells and exceed the ceiling of 64,000.
+
+An underrun occurs only when a result is later than about 284 core cycles,
+which is the frame period less one core cycle into the request synchronizer
+and three MCLK edges for the result toggle. The engine and the lanes are idle
+for more than half of each frame, and their clock gates are closed then.
+
+8 Floorplan
+===========
+
+8.1 Core and die
+----------------
+
+The core is square and sized for 56% utilization of cells and macros. The
+plan and the first synthesis with four lanes give the areas listed below.
+The synthesized cell area leaves out the synthesis buffers, which the flow
+removes, and counts each flop at the area of its scan twin.
+
+=====================  =====  ===============  ==========  =====================
+Item                   Count  Each (um)        Plan (um2)  First synthesis (um2)
+=====================  =====  ===============  ==========  =====================
+coefficient macro      4      784.48 x 191.34  600,410     600,410
+history macro          4      702.83 x 136.97  385,067     385,067
+standard cells                                 630,000     939,964
+total                                          1,615,476   1,925,440
+core side at 56% (um)                          1,698.5     1,854.3
+=====================  =====  ===============  ==========  =====================
+
+The flow rounds the core width to the 0.48 um site and the height to a pair
+of 3.78 um rows, which gives a core of 1,854.72 x 1,859.76 um. The core is
+never made narrower than the 1,649 um that the outer macro rows need
+(section 8.2).
+
+The die adds 393.12 um on each side of the core. This holds 70 um of seal
+ring offset, the 70 um bond pad, the 180 um pad cell and 73.12 um for the
+core ring and the pad nets, on a step of 30.24 um that is a multiple of both
+the site and the row pair. The die is therefore 2,646 um square. The 16 pads
+of a side sit at an even pitch between the 180 um corner cells, in the order
+of ``flow/pad_order.csv``, with the supply pads in positions 7 to 10.
+
+8.2 Macro rows
+--------------
+
+The macros stand in four rows with their pins facing the logic between them.
+The rows are listed below from north to south.
+
+===  ========================  =======  ==========================
+Row  Macros                    Orient.  Pins face
+===  ========================  =======  ==========================
+1    ``u_coef0``, ``u_coef1``  R0       south, into the north band
+2    ``u_hist0``, ``u_hist1``  R0       south, into the lane band
+3    ``u_hist2``, ``u_hist3``  MX       north, into the lane band
+4    ``u_coef2``, ``u_coef3``  MX       north, into the south band
+===  ========================  =======  ==========================
+
+Rows 1 and 4 sit at the core edges, with their two macros 40 um apart and no
+channel. With 20 um halos they need 2 x 784.48 + 40 + 2 x 20 = 1,649.0 um,
+which fits the planned core of 1,698.5 um, so only the pad nets to the north
+and south cross them, on Metal5 or through the gap. Rows 2 and 3 have a channel of 130 um between
+their macros, which needs 2 x 702.83 + 130 + 2 x 20 = 1,575.7 um. These
+channels carry the bank data from the outer bands to the engine.
+
+The band between rows 1 and 2 holds the capture flops and collars of banks 0
+and 1 and the register bank. The lane band between rows 2 and 3 takes 48% of
+the core height left by the macros (about 500 um in the planned core and
+578 um in the first synthesized one). It holds the four lanes,
+each beside its own history macro, with ``coef_engine``, ``frame_ctrl`` and
+``mbist_ctrl`` at its centre. The band between rows 3 and 4 holds banks 2
+and 3 and the MCLK back end, near the south and east element pads. TDM, SPI
+and the tracker sit at the west side, by their pads. Each macro has a
+placement keep-out of 20 um, clipped to the core, and the channels get soft
+placement blockages where global routing shows congestion. Macro origins
+snap to the site and row grid. The collars and capture flops are placed
+first, at the macro pin edges, because BIST and scan wiring meet there.
+
+Standard cells use rows of 3.78 um on a 0.48 um site, 492 rows in the first
+synthesized core, where the cells fill about 44% of the area that the macros
+and keep-outs leave. Signals route on Metal2 to Metal5.
+
+9 Clock trees
+=============
+
+Each clock domain has its own tree from its pad: core_clk, mclk, tdm_bclk and
+spi_sclk. In ``test_mode`` the clock multiplexers put the mclk, tdm_bclk and
+spi_sclk trees behind core_clk, so the four trees are balanced against each
+other for shift mode. ``elem_clk`` is the MCLK pad clock forwarded to its
+output pad, and the element outputs are timed against it at the pins. Hold at
+those pins is met by delay on the data outputs.
+
+The element output registers load once every four MCLK cycles, but timing
+does not see that enable, so every MCLK edge is checked. Setup has a whole
+MCLK period against the 18 ns output budget.
+
+The SRAM inputs need 0.82 to 0.97 ns of hold at the slow corner and about
+0.4 ns at the fast corner, against about 0.3 ns from clock to output of the
+registers that drive them. Each SRAM and its capture flops therefore share a
+clock branch about 0.7 ns later than the registers that drive the SRAM
+inputs, which saves several hundred hold buffers at the pin edges. The stage
+after the capture flops gives up that time, and it has about 6 ns to spare.
+The SRAM read itself gains it.
+
+10 Power grid
+=============
+
+The core ring and grid are on TopMetal1 and TopMetal2, and the ring joins
+the vdd and vss rails of the pad ring, which the four core supply pad pairs
+feed. The grid is listed below.
+
+====================  ===========  ==========  ==========  =============================
+Layer                 Use          Width (um)  Pitch (um)  Connects to
+====================  ===========  ==========  ==========  =============================
+TopMetal1, TopMetal2  core ring    10.0                    pad ring, with 3.0 um spacing
+TopMetal1, TopMetal2  stripes      5.0         75.6        each other and Metal1
+Metal1                cell rails   0.44        7.56        TopMetal1
+Metal5                SRAM straps  3.0         24.0        SRAM Metal4 pins, TopMetal1
+====================  ===========  ==========  ==========  =============================
+
+The Metal5 straps cross the Metal4 supply pins of each SRAM (VDD!, VDDARRAY!
+and VSS!), which run across the macro.
+
+The static IR drop must stay within 3% on each rail, which is 36 mV at
+1.2 V. The chip is one flat level, so the whole budget belongs to it. A
+project script holds the current in every grid segment to the DC
+electromigration limits of the technology LEF. SRAM currents come from the
+abstract and Liberty views, so the SRAM share of the drop is an estimate.
+
+11 Scan
+=======
+
+Every flop is a scan flop (sg13g2_sdfrbp). The flops form eight chains whose lengths are within 5% of each other, stitched
+by location after global placement. Chain i runs from ``scan_in[i]`` on pad
+``elem_out[16 + i]`` to ``scan_out[i]`` on pad ``elem_out[i]``. In
+``test_mode`` the ``elem_out[23:16]`` pads have their output drivers off and
+the pad multiplexers in ``asrc_chip`` put ``scan_out`` on ``elem_out[7:0]``.
+Shift runs at 25 MHz on ``core_clk`` with ``test_mode`` = 1 and
+``scan_en`` = 1. The flops are replaced by their scan twins during
+floorplanning, before the power grid is built. A chain may mix clock
+domains, because in shift mode every register runs on ``core_clk``. Within
+a chain the domains follow in the order SCLK, core, BCLK and MCLK, so every
+change of domain is a pair that the constraints treat as a crossing, and a
+lockup latch (sg13g2_dllrq_1) on the launching clock holds the bit there for
+half a cycle. The first stage of a synchronizer is kept directly in front of
+the flop that its output feeds.
+
+12 Memory test
+==============
+
+One controller, ``mbist_ctrl``, runs a march C- at 115 MHz through the BIST
+ports of all eight SRAMs, with a collar in each SRAM wrapper. The march is
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+which is ten operations per word. One pass covers all eight SRAMs. Its 9-bit
+address walks the 512 coefficient words, and the history SRAMs take part for
+addresses 0 to 255 and idle above, so each history element is still a whole
+sweep of its 256 words. A history read reads the same word on ports A and B
+in one cycle, and both are compared. Read data is compared in the functional
+capture flops (``dout_q``), so the read path under test is the functional
+one.
+
+The controller starts on a write of 1 to MBIST_CTRL bit 0, and only while
+``core_srst`` = 1 and ``rs_en`` = 0, so the resampler is held, and
+``hist_writer`` pauses while the march runs. The datasheet asks for MEN and BIST_MEN to be low for one cycle on
+either side of every BIST_EN change, and the march keeps them low for two.
+Because BIST_EN has no timing arcs, these idle cycles are what make its
+changes safe, and the testbench asserts them. While the march runs, and from
+two cycles before BIST_EN rises to two cycles after it falls, each wrapper
+holds the functional MEN of its macro low.
+
+The phases of the march are listed below.
+
+=====  ===========  =========================================
+Phase  Core cycles  Work
+=====  ===========  =========================================
+open   2            functional ports held, fail flags cleared
+enter  2            BIST_EN rises, MEN and BIST_MEN low
+march  5,120        ten operations on each of 512 addresses
+leave  2            MEN and BIST_MEN low
+close  2            BIST_EN falls
+drain  4            compare pipeline empties
+total  5,132        44.6 us at 115 MHz
+=====  ===========  =========================================
+
+At the end, MBIST_STATUS gives done, pass and one fail bit per SRAM, and
+IRQ_FLAGS.mbist_done is set. After the march every SRAM holds zeros, so the
+coefficient image is loaded again before resampling.
