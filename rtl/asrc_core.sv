@@ -248,7 +248,7 @@ module asrc_core #(
   ) u_hist_writer (
     .clk                    (core_clk),
     .rst_n                  (rst_core_n),
-    .soft_reset             (core_srst),
+    .memory_test_active     (mbist_busy),
     .frame_toggle           (frame_toggle),
     .frame_samples          (frame_samples),
     .frame_index            (frame_index),
@@ -272,6 +272,7 @@ module asrc_core #(
   logic [5:0]  frame_phase;
   logic [11:0] frame_fraction;
   logic        results_valid;
+  logic        frame_check;
   logic        zero_write;
   logic        frame_window_error;
   logic        frame_slot;
@@ -299,6 +300,7 @@ module asrc_core #(
     .history_last           (history_last),
     .history_busy           (history_busy),
     .results_valid          (results_valid),
+    .frame_check            (frame_check),
     .zero_write             (zero_write),
     .frame_window_error     (frame_window_error),
     .frame_slot             (frame_slot),
@@ -445,6 +447,7 @@ module asrc_core #(
     .rst_n               (rst_core_n),
     .results_valid       (results_valid),
     .channel_results     (channel_results),
+    .frame_check         (frame_check),
     .zero_write          (zero_write),
     .frame_window_error  (frame_window_error),
     .frame_slot          (frame_slot),

@@ -25,6 +25,7 @@ module frame_ctrl #(
   output logic        history_last,
   output logic        history_busy,
   input  logic        results_valid,
+  output logic        frame_check,
   output logic        zero_write,
   output logic        frame_window_error,
   output logic        frame_slot,
@@ -174,6 +175,7 @@ module frame_ctrl #(
   end
 
   assign history_busy = state_q != IDLE;
+  assign frame_check  = state_q == CHECK;
 
   // Gate enable runs one cycle ahead of the gated registers and stays on
   // through the edge that clears the lanes' result strobe.

@@ -7,7 +7,7 @@ module hist_writer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             soft_reset,
+  input  logic             memory_test_active,
   input  logic             frame_toggle,
   input  logic [95:0]      frame_samples,
   input  logic [7:0]       frame_index,
@@ -61,7 +61,7 @@ module hist_writer #(
     if (!rst_n) begin
       write_index_q <= '0;
       write_data_q  <= '0;
-    end else if (frame_pending && !soft_reset) begin
+    end else if (frame_pending) begin
       write_index_q <= frame_index;
       for (int c = 0; c < 4; c++) begin
         write_data_q[c] <= frame_samples[24*c +: 24];
@@ -74,10 +74,13 @@ module hist_writer #(
   // --------------------------------------------------------------------------
 
   // With eight lanes port A reads the second tap, so a write waits until the
-  // frame has left the history.
-  assign read_issue  = SHARED_PORT && history_read;
-  assign write_issue = write_pending_q && !(SHARED_PORT && history_busy);
+  // frame has left the history. A memory test owns the macros, so the write
+  // waits for its end and the newest frame is written then.
+  assign read_issue  = SHARED_PORT && history_read && !memory_test_active;
+  assign write_issue = write_pending_q && !(SHARED_PORT && history_busy) && !memory_test_active;
 
+  // The core soft reset does not reach this block, so the history and its
+  // write index stay current while the frame datapath is held.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending_q    <= 1'b0;
@@ -85,13 +88,6 @@ module hist_writer #(
       sram_write         <= '0;
       sram_read          <= '0;
       sram_address       <= '0;
-      last_written_index <= '0;
-      history_valid      <= 1'b0;
-    end else if (soft_reset) begin
-      write_pending_q    <= 1'b0;
-      sram_enable        <= '0;
-      sram_write         <= '0;
-      sram_read          <= '0;
       last_written_index <= '0;
       history_valid      <= 1'b0;
     end else begin

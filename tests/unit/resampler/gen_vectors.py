@@ -3,6 +3,7 @@
 # gen_vectors.py: resampler unit bench vectors from the model
 # ============================================================================
 
+import math
 import pathlib
 import random
 import sys
@@ -19,12 +20,16 @@ OUTPUT = ROOT / "tests" / "cases" / "resampler_vectors.hex"
 # Record layout (160 bits, 40 hex digits)
 # ----------------------------------------------------------------------------
 # [159:156] kind   [155:152] enable   [151:148] window error
-# [139:128] entry  [127:96]  request word or edge slope
+# [147:140] frame index written during a soft reset
+# [139:128] entry or cycle count  [127:96]  request word or edge slope
 # [95:0]    samples {c3, c2, c1, c0}
 # IMAGE_FILE writes every entry of coef_image.hex, FILL writes one word to
 # every entry, both through the register access path. SOFT_RESET raises the
 # request in [127:96] and holds the core soft reset from the cycle given in
 # [139:128], which must be inside the frame, so the request is not answered.
+# The TDM frame in [147:140] and [95:0] arrives during that reset and is
+# written. TEST_PAUSE raises a TDM frame while the memory test runs for the
+# cycles given in [139:128], and the frame is written once the test ends.
 # COEF_WRITE and COEF_READ with enable set are made with rs_en = 1.
 
 END        = 0
@@ -36,13 +41,14 @@ COEF_READ  = 5
 IMAGE_FILE = 6
 FILL       = 7
 SOFT_RESET = 8
+TEST_PAUSE = 9
 
 records = []
 generator = random.Random(2024)
 
 
-def record(kind, enable=0, window_error=0, entry=0, word=0, payload=0):
-    value = (kind << 156) | (enable << 152) | (window_error << 148) | (entry << 128)
+def record(kind, enable=0, window_error=0, entry=0, word=0, payload=0, frame=0):
+    value = (kind << 156) | (enable << 152) | (window_error << 148) | (frame << 140) | (entry << 128)
     value |= (word & 0xFFFFFFFF) << 96
     value |= payload & ((1 << 96) - 1)
     records.append(value)
@@ -83,11 +89,14 @@ class Device:
         for e in checks:
             record(COEF_READ, entry=e, word=self.image[e])
 
-    def write(self, index, samples):
+    def store(self, index, samples):
         for c in range(4):
             self.histories[c][index] = samples[c] & 0xFFFFFF
         self.last_index = index
         self.valid = True
+
+    def write(self, index, samples):
+        self.store(index, samples)
         record(HISTORY, word=index, payload=pack(samples))
 
     def request(self, index, phase, fraction, enable=1, underrun=0):
@@ -99,11 +108,16 @@ class Device:
         self.window_errors += enable and error
         self.underruns += underrun
 
-    def soft_reset(self, index, delay):
+    def soft_reset(self, index, delay, samples):
         word = (index << 18) | (7 << 12) | 99
-        record(SOFT_RESET, enable=1, entry=delay, word=word)
-        self.last_index = 0
-        self.valid = False
+        frame = (self.last_index + 1) % resampler.HISTORY
+        record(SOFT_RESET, enable=1, entry=delay, word=word, payload=pack(samples), frame=frame)
+        self.store(frame, samples)
+
+    def test_pause(self, cycles, samples):
+        frame = (self.last_index + 1) % resampler.HISTORY
+        record(TEST_PAUSE, entry=cycles, word=frame, payload=pack(samples))
+        self.store(frame, samples)
 
     def lagged(self, lag):
         return (self.last_index - lag) % resampler.HISTORY
@@ -161,18 +175,43 @@ for phase in (0, 31, 63):
     device.request(device.lagged(64), phase, 0)
     device.request(device.lagged(64), phase, 4095)
 
+# fixed-ratio request streams over a 6 kHz tone at 0.4 of full scale, at the
+# 32 kHz and 36 kHz input rates
+for rate, ratio in ((32000, 0x155540), (36000, 0x180000)):
+    for index in range(256):
+        value = round(0.4 * 2 ** 23 * math.sin(2 * math.pi * 6000 * index / rate))
+        device.write(index, [value, -value, value // 2, 0])
+    start = ((device.last_index - 64) % 256) << 24
+    for n in range(48):
+        position = ((start + n * ratio) % 2 ** 32) >> 6
+        device.request(position >> 18, (position >> 12) & 63, position & 4095)
+
 # accesses while the resampler is enabled are dropped
 record(COEF_WRITE, enable=1, entry=77, word=0x12345678)
 record(COEF_READ, enable=1, entry=77, word=0)
 record(COEF_READ, entry=77, word=device.image[77])
 
-# soft reset in the middle of a frame, then history is invalid until the
-# next frame is written
+# a soft reset in the middle of a frame keeps the history and its write
+# index, so the next request is computed at once, and the frame written
+# during the reset is read near the centre tap later
 for delay in (3, 20, 50, 70):
-    device.soft_reset(device.lagged(64), delay)
-    device.request(10, 0, 0)
-    device.write(200, random_samples())
-    device.request(device.lagged(30), 12, 345)
+    device.soft_reset(device.lagged(64), delay, random_samples())
+    device.request(device.lagged(64), 12, 345)
+    for _ in range(64):
+        device.write((device.last_index + 1) % 256, random_samples())
+    device.request(device.lagged(8), 40, 2000)
+
+# the request after an unanswered one is answered at once without a frame
+device.soft_reset(device.lagged(64), 20, random_samples())
+device.request(device.lagged(200), 3, 3)
+device.soft_reset(device.lagged(64), 50, random_samples())
+device.request(device.lagged(64), 3, 3, enable=0)
+
+# a frame raised during the memory test is written after it
+device.test_pause(30, random_samples())
+for _ in range(64):
+    device.write((device.last_index + 1) % 256, random_samples())
+device.request(device.lagged(8), 21, 77)
 
 # random image with a nonzero edge slope
 random_words = [generator.randrange(2 ** 32) for _ in range(resampler.ENTRIES)]

@@ -23,6 +23,7 @@ module tb_resampler;
   localparam bit [3:0] IMAGE_FILE = 4'd6;
   localparam bit [3:0] FILL       = 4'd7;
   localparam bit [3:0] SOFT_RESET = 4'd8;
+  localparam bit [3:0] TEST_PAUSE = 4'd9;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -34,6 +35,7 @@ module tb_resampler;
   // --------------------------------------------------------------------------
 
   logic        soft_reset       = 1'b0;
+  logic        memory_test      = 1'b0;
   logic        resampler_enable = 1'b0;
   logic [11:0] edge_slope       = '0;
   logic        request_toggle   = 1'b0;
@@ -63,6 +65,7 @@ module tb_resampler;
   logic             history_last;
   logic             history_busy;
   logic             results_valid;
+  logic             frame_check;
   logic             zero_write;
   logic             frame_window_error;
   logic             frame_slot;
@@ -135,6 +138,7 @@ module tb_resampler;
     .history_last           (history_last),
     .history_busy           (history_busy),
     .results_valid          (results_valid),
+    .frame_check            (frame_check),
     .zero_write             (zero_write),
     .frame_window_error     (frame_window_error),
     .frame_slot             (frame_slot),
@@ -181,7 +185,7 @@ module tb_resampler;
   hist_writer #(.LANES(LANES)) u_hist_writer (
     .clk                    (clk),
     .rst_n                  (rst_n),
-    .soft_reset             (soft_reset),
+    .memory_test_active     (memory_test),
     .frame_toggle           (frame_toggle),
     .frame_samples          (frame_samples),
     .frame_index            (frame_index),
@@ -242,6 +246,7 @@ module tb_resampler;
     .rst_n               (rst_n),
     .results_valid       (results_valid),
     .channel_results     (channel_results),
+    .frame_check         (frame_check),
     .zero_write          (zero_write),
     .frame_window_error  (frame_window_error),
     .frame_slot          (frame_slot),
@@ -290,7 +295,11 @@ module tb_resampler;
   // --------------------------------------------------------------------------
 
   int port_conflicts = 0;
+  int test_accesses  = 0;
   int result_writes  = 0;
+  int toggle_changes = 0;
+  int toggle_short   = 0;
+  int toggle_held    = 0;
 
   always @(posedge clk) begin
     if (results_valid || zero_write) begin
@@ -306,6 +315,31 @@ module tb_resampler;
         port_conflicts++;
         $display("ERROR: channel %0d port A write meets port B read at %0d", c, port_a_address[c]);
       end
+    end
+  end
+
+  // The MCLK side samples the result toggle about every five core cycles,
+  // so each level must last at least ten.
+  logic toggle_previous = 1'b0;
+
+  always @(negedge clk) begin
+    toggle_held++;
+    if (result_toggle !== toggle_previous) begin
+      toggle_changes++;
+      if (toggle_changes > 1 && toggle_held < 10) begin
+        toggle_short++;
+        $display("ERROR: result_toggle level lasted %0d cycles", toggle_held);
+      end
+      toggle_held = 0;
+    end
+    toggle_previous = result_toggle;
+  end
+
+  // The memory test owns the history macros, so port A stays idle.
+  always @(posedge clk) begin
+    if (memory_test && port_a_enable != '0) begin
+      test_accesses++;
+      $display("ERROR: port A access %b during the memory test", port_a_enable);
     end
   end
 
@@ -345,16 +379,31 @@ module tb_resampler;
     read_word = coef_read_data;
   endtask
 
-  task automatic history(input logic [7:0] index, input logic [95:0] samples);
+  task automatic raise_frame(input logic [7:0] index, input logic [95:0] samples);
     @(negedge clk);
     frame_index   = index;
     frame_samples = samples;
     #(3.0);
     frame_toggle = ~frame_toggle;
+  endtask
+
+  task automatic history(input logic [7:0] index, input logic [95:0] samples);
+    raise_frame(index, samples);
     wait_cycles(8);
     while (history_busy || last_written_index != index || !history_valid) begin
       @(posedge clk);
     end
+  endtask
+
+  // Waits up to the given number of cycles for the frame to reach port A.
+  task automatic written(input logic [7:0] index, input int limit, output bit done);
+    int cycles;
+    cycles = 0;
+    while ((last_written_index != index || !history_valid) && cycles < limit) begin
+      @(posedge clk);
+      cycles++;
+    end
+    done = last_written_index == index && history_valid;
   endtask
 
   task automatic request(input logic [159:0] vector);
@@ -363,10 +412,12 @@ module tb_resampler;
     logic [95:0] actual;
     int          cycles;
     int          writes;
+    int          changes;
 
     resampler_enable = vector[152];
     request_word     = vector[122:96];
     writes           = result_writes;
+    changes          = toggle_changes;
     #(5.1);
     request_toggle = ~request_toggle;
     slot           = request_toggle;
@@ -390,6 +441,17 @@ module tb_resampler;
       bench_latency = cycles;
     end
 
+    // The MCLK side takes the result on an edge of the toggle to the slot.
+    cycles = 0;
+    while ((toggle_changes == changes || result_toggle !== slot) && cycles < 20) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (toggle_changes == changes || result_toggle !== slot) begin
+      errors++;
+      $display("ERROR: request %0d gave no result_toggle edge to slot %b", requests, slot);
+    end
+
     expected = vector[95:0];
     actual   = result_samples[slot];
     if (actual !== expected || result_window_error[slot] !== vector[148] || result_toggle !== slot) begin
@@ -406,9 +468,11 @@ module tb_resampler;
   endtask
 
   // The request is raised and the core soft reset follows while the frame
-  // runs, so no result may be written.
+  // runs, so no result may be written. A TDM frame arrives during the reset
+  // and must still be written.
   task automatic interrupted(input logic [159:0] vector);
     int writes;
+    bit done;
 
     resampler_enable = vector[152];
     request_word     = vector[122:96];
@@ -418,7 +482,14 @@ module tb_resampler;
     wait_cycles(int'(vector[139:128]));
     @(negedge clk);
     soft_reset = 1'b1;
-    wait_cycles(5);
+    wait_cycles(2);
+    raise_frame(vector[147:140], vector[95:0]);
+    written(vector[147:140], 40, done);
+    if (!done) begin
+      errors++;
+      $display("ERROR: frame %0d not written during the soft reset", vector[147:140]);
+    end
+    wait_cycles(3);
     @(negedge clk);
     soft_reset = 1'b0;
     wait_cycles(200);
@@ -426,6 +497,31 @@ module tb_resampler;
     if (result_writes != writes) begin
       errors++;
       $display("ERROR: request %0d answered across a soft reset", requests);
+    end
+  endtask
+
+  // A TDM frame arrives while the memory test runs. Its write waits for the
+  // end of the test and keeps the previous write index until then.
+  task automatic paused(input logic [159:0] vector);
+    logic [7:0] previous;
+    bit         done;
+
+    previous = last_written_index;
+    @(negedge clk);
+    memory_test = 1'b1;
+    wait_cycles(2);
+    raise_frame(vector[103:96], vector[95:0]);
+    wait_cycles(int'(vector[139:128]));
+    if (last_written_index != previous || !history_valid) begin
+      errors++;
+      $display("ERROR: write index %0d during the memory test, expected %0d", last_written_index, previous);
+    end
+    @(negedge clk);
+    memory_test = 1'b0;
+    written(vector[103:96], 4, done);
+    if (!done) begin
+      errors++;
+      $display("ERROR: frame %0d not written after the memory test", vector[103:96]);
     end
   endtask
 
@@ -461,6 +557,9 @@ module tb_resampler;
         end
         SOFT_RESET: begin
           interrupted(vector);
+        end
+        TEST_PAUSE: begin
+          paused(vector);
         end
         COEF_WRITE: begin
           resampler_enable = vector[152];
@@ -526,7 +625,7 @@ module tb_resampler;
       errors++;
       $display("ERROR: latency %0d above %0d", bench_latency, LATENCY_MAX);
     end
-    errors += port_conflicts;
+    errors += port_conflicts + test_accesses + toggle_short;
 
     $display("lanes %0d: %0d requests, %0d frames computed, %0d window errors, %0d underruns",
              LANES, requests, frame_count, window_error_count, underrun_count);
