@@ -2,7 +2,9 @@
 // asrc_chip.sv: pad ring, scan pad muxes and core
 // ============================================================================
 
-module asrc_chip (
+module asrc_chip #(
+  parameter int LANES = 4
+) (
   input  wire        core_clk,
   input  wire        mclk,
   input  wire        tdm_bclk,
@@ -47,7 +49,9 @@ module asrc_chip (
   wire        irq_out;
   wire        mute_out;
 
-  asrc_core u_core (
+  asrc_core #(
+    .LANES (LANES)
+  ) u_core (
     .core_clk        (core_clk_in),
     .mclk            (mclk_in),
     .tdm_bclk        (tdm_bclk_in),
@@ -92,57 +96,57 @@ module asrc_chip (
   // Input pads
   // ==========================================================================
 
-  sg13g2_IOPadIn u_pad_core_clk (
+  (* keep *) sg13g2_IOPadIn u_pad_core_clk (
     .pad (core_clk),
     .p2c (core_clk_in)
   );
 
-  sg13g2_IOPadIn u_pad_mclk (
+  (* keep *) sg13g2_IOPadIn u_pad_mclk (
     .pad (mclk),
     .p2c (mclk_in)
   );
 
-  sg13g2_IOPadIn u_pad_tdm_bclk (
+  (* keep *) sg13g2_IOPadIn u_pad_tdm_bclk (
     .pad (tdm_bclk),
     .p2c (tdm_bclk_in)
   );
 
-  sg13g2_IOPadIn u_pad_tdm_fsync (
+  (* keep *) sg13g2_IOPadIn u_pad_tdm_fsync (
     .pad (tdm_fsync),
     .p2c (tdm_fsync_in)
   );
 
-  sg13g2_IOPadIn u_pad_tdm_sdata (
+  (* keep *) sg13g2_IOPadIn u_pad_tdm_sdata (
     .pad (tdm_sdata),
     .p2c (tdm_sdata_in)
   );
 
-  sg13g2_IOPadIn u_pad_spi_sclk (
+  (* keep *) sg13g2_IOPadIn u_pad_spi_sclk (
     .pad (spi_sclk),
     .p2c (spi_sclk_in)
   );
 
-  sg13g2_IOPadIn u_pad_spi_csn (
+  (* keep *) sg13g2_IOPadIn u_pad_spi_csn (
     .pad (spi_csn),
     .p2c (spi_csn_in)
   );
 
-  sg13g2_IOPadIn u_pad_spi_mosi (
+  (* keep *) sg13g2_IOPadIn u_pad_spi_mosi (
     .pad (spi_mosi),
     .p2c (spi_mosi_in)
   );
 
-  sg13g2_IOPadIn u_pad_rst_n (
+  (* keep *) sg13g2_IOPadIn u_pad_rst_n (
     .pad (rst_n),
     .p2c (rst_n_in)
   );
 
-  sg13g2_IOPadIn u_pad_test_mode (
+  (* keep *) sg13g2_IOPadIn u_pad_test_mode (
     .pad (test_mode),
     .p2c (test_mode_in)
   );
 
-  sg13g2_IOPadIn u_pad_scan_en (
+  (* keep *) sg13g2_IOPadIn u_pad_scan_en (
     .pad (scan_en),
     .p2c (scan_en_in)
   );
@@ -151,29 +155,29 @@ module asrc_chip (
   // Output pads
   // ==========================================================================
 
-  sg13g2_IOPadTriOut16mA u_pad_spi_miso (
+  (* keep *) sg13g2_IOPadTriOut16mA u_pad_spi_miso (
     .pad    (spi_miso),
     .c2p    (spi_miso_out),
     .c2p_en (spi_miso_enable)
   );
 
   // The element clock forwards MCLK straight from its input pad.
-  sg13g2_IOPadOut16mA u_pad_elem_clk (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_clk (
     .pad (elem_clk),
     .c2p (mclk_in)
   );
 
-  sg13g2_IOPadOut16mA u_pad_lock (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_lock (
     .pad (lock),
     .c2p (lock_out)
   );
 
-  sg13g2_IOPadOut16mA u_pad_irq (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_irq (
     .pad (irq),
     .c2p (irq_out)
   );
 
-  sg13g2_IOPadOut16mA u_pad_mute (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_mute (
     .pad (mute),
     .c2p (mute_out)
   );
@@ -182,178 +186,178 @@ module asrc_chip (
   // Element pads
   // ==========================================================================
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_0 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_0 (
     .pad (elem_out[0]),
     .c2p (elem_out_data[0])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_1 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_1 (
     .pad (elem_out[1]),
     .c2p (elem_out_data[1])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_2 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_2 (
     .pad (elem_out[2]),
     .c2p (elem_out_data[2])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_3 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_3 (
     .pad (elem_out[3]),
     .c2p (elem_out_data[3])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_4 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_4 (
     .pad (elem_out[4]),
     .c2p (elem_out_data[4])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_5 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_5 (
     .pad (elem_out[5]),
     .c2p (elem_out_data[5])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_6 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_6 (
     .pad (elem_out[6]),
     .c2p (elem_out_data[6])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_7 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_7 (
     .pad (elem_out[7]),
     .c2p (elem_out_data[7])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_8 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_8 (
     .pad (elem_out[8]),
     .c2p (elem_out_data[8])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_9 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_9 (
     .pad (elem_out[9]),
     .c2p (elem_out_data[9])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_10 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_10 (
     .pad (elem_out[10]),
     .c2p (elem_out_data[10])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_11 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_11 (
     .pad (elem_out[11]),
     .c2p (elem_out_data[11])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_12 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_12 (
     .pad (elem_out[12]),
     .c2p (elem_out_data[12])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_13 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_13 (
     .pad (elem_out[13]),
     .c2p (elem_out_data[13])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_14 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_14 (
     .pad (elem_out[14]),
     .c2p (elem_out_data[14])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_15 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_15 (
     .pad (elem_out[15]),
     .c2p (elem_out_data[15])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_elem_out_16 (
+  (* keep *) sg13g2_IOPadInOut16mA u_pad_elem_out_16 (
     .pad    (elem_out[16]),
     .c2p    (elem_out_data[16]),
     .c2p_en (!test_mode_in),
     .p2c    (scan_in[0])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_elem_out_17 (
+  (* keep *) sg13g2_IOPadInOut16mA u_pad_elem_out_17 (
     .pad    (elem_out[17]),
     .c2p    (elem_out_data[17]),
     .c2p_en (!test_mode_in),
     .p2c    (scan_in[1])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_elem_out_18 (
+  (* keep *) sg13g2_IOPadInOut16mA u_pad_elem_out_18 (
     .pad    (elem_out[18]),
     .c2p    (elem_out_data[18]),
     .c2p_en (!test_mode_in),
     .p2c    (scan_in[2])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_elem_out_19 (
+  (* keep *) sg13g2_IOPadInOut16mA u_pad_elem_out_19 (
     .pad    (elem_out[19]),
     .c2p    (elem_out_data[19]),
     .c2p_en (!test_mode_in),
     .p2c    (scan_in[3])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_elem_out_20 (
+  (* keep *) sg13g2_IOPadInOut16mA u_pad_elem_out_20 (
     .pad    (elem_out[20]),
     .c2p    (elem_out_data[20]),
     .c2p_en (!test_mode_in),
     .p2c    (scan_in[4])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_elem_out_21 (
+  (* keep *) sg13g2_IOPadInOut16mA u_pad_elem_out_21 (
     .pad    (elem_out[21]),
     .c2p    (elem_out_data[21]),
     .c2p_en (!test_mode_in),
     .p2c    (scan_in[5])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_elem_out_22 (
+  (* keep *) sg13g2_IOPadInOut16mA u_pad_elem_out_22 (
     .pad    (elem_out[22]),
     .c2p    (elem_out_data[22]),
     .c2p_en (!test_mode_in),
     .p2c    (scan_in[6])
   );
 
-  sg13g2_IOPadInOut16mA u_pad_elem_out_23 (
+  (* keep *) sg13g2_IOPadInOut16mA u_pad_elem_out_23 (
     .pad    (elem_out[23]),
     .c2p    (elem_out_data[23]),
     .c2p_en (!test_mode_in),
     .p2c    (scan_in[7])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_24 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_24 (
     .pad (elem_out[24]),
     .c2p (elem_out_data[24])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_25 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_25 (
     .pad (elem_out[25]),
     .c2p (elem_out_data[25])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_26 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_26 (
     .pad (elem_out[26]),
     .c2p (elem_out_data[26])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_27 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_27 (
     .pad (elem_out[27]),
     .c2p (elem_out_data[27])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_28 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_28 (
     .pad (elem_out[28]),
     .c2p (elem_out_data[28])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_29 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_29 (
     .pad (elem_out[29]),
     .c2p (elem_out_data[29])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_30 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_30 (
     .pad (elem_out[30]),
     .c2p (elem_out_data[30])
   );
 
-  sg13g2_IOPadOut16mA u_pad_elem_out_31 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_elem_out_31 (
     .pad (elem_out[31]),
     .c2p (elem_out_data[31])
   );

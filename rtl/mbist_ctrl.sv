@@ -239,7 +239,9 @@ module mbist_ctrl (
     end
   end
 
-  assign busy       = run_q;
+  // Decoded from the state so that synthesis keeps run_q, which the mode
+  // case analysis names, as a flop of its own
+  assign busy       = state_q != IDLE;
   assign done       = done_q;
   assign pass       = pass_q;
   assign done_pulse = done_pulse_q;

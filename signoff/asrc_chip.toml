@@ -7,7 +7,7 @@ design   = "design.json"
 patience = 6
 
 [files]
-synth = "build/flow/lanes4/results/ihp-sg13g2/asrc_chip/base/1_synth.v"
+synth = "build/flow/lanes4/results/ihp-sg13g2/asrc_chip/base/1_2_yosys.v"
 odb   = "build/flow/lanes4/results/ihp-sg13g2/asrc_chip/base/6_final.odb"
 gds   = "build/flow/lanes4/results/ihp-sg13g2/asrc_chip/base/6_final.gds"
 
@@ -62,12 +62,41 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["elem_out[0]", "elem_out[1]", "elem_out[2]", "elem_out[3]", "elem_out[4]", "elem_out[5]", "elem_out[6]", "elem_out[7]"]
 stage  = "layout"
 reason = "scan flops replace plain flops at floorplan and the chains are stitched after global placement"
+
+# Lockup latches where a chain changes clock domain
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches hold scan data across a change of clock domain within a chain"
+
+# ------------------------------------------------------------------------------
+# Port budgets that the locked limits leave to the implementation
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name   = "*"
+driver = "sg13g2_buf_4"
+
+# The element pads are bidirectional; in func and mbist their input side
+# feeds only the scan inputs of the core
+[[timing.port]]
+name     = "elem_out*"
+modes    = ["func", "mbist"]
+input_ns = [2.0, 2.0]
 
 # Scan data on the element pads in shift mode, against core_clk at 25 MHz
 [[timing.port]]
 name      = "elem_out*"
+modes     = ["shift"]
+input_ns  = [1.0, 12.0]
+output_ns = [0.0, 12.0]
+
+# Every other pad is timed against core_clk in shift mode
+[[timing.port]]
+name      = ["mclk", "tdm_bclk", "spi_sclk", "tdm_fsync", "tdm_sdata", "spi_mosi", "spi_miso", "elem_clk"]
 modes     = ["shift"]
 input_ns  = [1.0, 12.0]
 output_ns = [0.0, 12.0]

@@ -1,0 +1,82 @@
+# ==============================================================================
+# config.mk: ORFS settings for asrc_chip in IHP SG13G2
+# ==============================================================================
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LANES        ?= 4
+
+export DESIGN_NAME     = asrc_chip
+export DESIGN_NICKNAME = asrc_chip
+export PLATFORM        = ihp-sg13g2
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND  = slang
+export VERILOG_TOP_PARAMS  = LANES $(LANES)
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/asrc_chip.sdc
+
+# The SDC holds its periods in variables, which the platform's period scan
+# does not read.
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export ABC_AREA               = 1
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+
+# Synthesis maps against the slow corner, which sets the core_clk period.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+export DONT_USE_CELLS += sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA \
+                         sg13g2_IOPadOut30mA sg13g2_IOPadTriOut4mA sg13g2_IOPadTriOut16mA \
+                         sg13g2_IOPadTriOut30mA sg13g2_IOPadInOut4mA sg13g2_IOPadInOut16mA \
+                         sg13g2_IOPadInOut30mA sg13g2_IOPadAnalog sg13g2_IOPadIOVss \
+                         sg13g2_IOPadIOVdd sg13g2_IOPadVss sg13g2_IOPadVdd
+
+# ------------------------------------------------------------------------------
+# Macros and corners
+# ------------------------------------------------------------------------------
+
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+export ADDITIONAL_GDS       = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+export CORNERS = slow fast
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export CORE_TARGET_UTILIZATION = 56
+export PRE_FLOORPLAN_TCL       = $(PROJECT_ROOT)/flow/floorplan_size.tcl
+export FOOTPRINT_TCL           = $(PROJECT_ROOT)/flow/pad_ring.tcl
+export PAD_ORDER_FILE          = $(PROJECT_ROOT)/flow/pad_order.csv
+export POST_FLOORPLAN_TCL      = $(PROJECT_ROOT)/flow/floorplan.tcl
+export MAKE_TRACKS             = $(PROJECT_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL           = $(PROJECT_ROOT)/flow/fastroute.tcl
+export PDN_TCL                 = $(PROJECT_ROOT)/flow/pdn.tcl
+export REMOVE_ABC_BUFFERS      = 1
+export DONT_BUFFER_PORTS       = 1
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.70
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS            = 8
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export HOLD_SLACK_MARGIN = 0.05

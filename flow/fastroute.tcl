@@ -1,0 +1,12 @@
+# ==============================================================================
+# fastroute.tcl: signal layers and global route capacity
+# ==============================================================================
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Crowding Metal2 slows detailed routing, so the lower layers keep more spare
+# capacity than the upper ones.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
