@@ -3,12 +3,13 @@
 # ==============================================================================
 
 THREADS ?= 8
+PYTHON_EXE ?= python3
 CONFIG   = signoff/asrc_chip.toml
 SIGNOFF  = signoff run $(CONFIG) -j $(THREADS)
 
 include flow/flow.mk
 
-.PHONY: test unit bench vectors early ci signoff
+.PHONY: test unit bench vectors early ci signoff picture
 
 # ------------------------------------------------------------------------------
 # Tests
@@ -37,6 +38,15 @@ early: place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 ci: test early check-floorplan
+
+# ------------------------------------------------------------------------------
+# Layout picture of the placed chip
+# ------------------------------------------------------------------------------
+
+picture: place
+	openroad -exit -no_splash -python scripts/placement_boxes.py \
+	  $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/placement_boxes.txt
+	$(PYTHON_EXE) scripts/layout_png.py $(FLOW_WORK)/placement_boxes.txt runs/layout_place.png
 
 # ------------------------------------------------------------------------------
 # Sign-off
