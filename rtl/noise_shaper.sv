@@ -13,7 +13,7 @@ module noise_shaper (
 );
 
   localparam int         STATE_BITS = 26;
-  localparam int         SUM_BITS   = 29;
+  localparam int         SUM_BITS   = 28;
   localparam int         FRACTION   = 24;
   localparam logic [3:0] LEVEL_IDLE = 4'd4;
   localparam logic [3:0] LEVEL_TOP  = 4'd8;
@@ -22,8 +22,16 @@ module noise_shaper (
   // State
   // ==========================================================================
 
-  logic signed [23:0]                 input_q;
-  logic signed [STATE_BITS-1:0]       state [5];
+  // The next level and states are worked out in the four cycles after each
+  // update, one integrator per cycle, so update must come exactly every
+  // fourth cycle as element_strobe does. Integrators x5 .. x2 turn through
+  // ring[0] .. ring[3] every cycle, highest stage first, and x1 is kept in
+  // its own register.
+  logic signed [23:0]           input_q;
+  logic signed [STATE_BITS-1:0] ring [4];
+  logic signed [STATE_BITS-1:0] first;
+  logic        [3:0]            level_pending;
+  logic        [3:0]            stage;
 
   // ==========================================================================
   // Input scaling
@@ -44,11 +52,12 @@ module noise_shaper (
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [6:0]          level_raw;
   logic        [3:0]          level_next;
+  logic        [3:0]          level_used;
 
   // Rounding to the nearest level adds the bit half a level step below the level LSB
   assign u            = SUM_BITS'(input_q) <<< (FRACTION - 23);
-  assign quantizer_in = SUM_BITS'(state[4]) + u;
-  assign level_raw    = quantizer_in[FRACTION+4:FRACTION-2] + 7'(quantizer_in[FRACTION-3]) + 7'sd4;
+  assign quantizer_in = SUM_BITS'(ring[0]) + u;
+  assign level_raw    = 7'($signed(quantizer_in[SUM_BITS-1:FRACTION-2])) + 7'(quantizer_in[FRACTION-3]) + 7'sd4;
 
   always_comb begin
     if (level_raw < 7'sd0) begin
@@ -60,70 +69,74 @@ module noise_shaper (
     end
   end
 
-  // ==========================================================================
-  // Loop filter coefficients
-  // ==========================================================================
-
-  // Feed-in and feedback share the coefficient a_i: the input enters every
-  // integrator as a_i * u and the quantizer level leaves as a_i * (level - 4) / 4.
-  logic signed [SUM_BITS-1:0] feed [5];
-  logic signed [SUM_BITS-1:0] three_quarters;
-  logic signed [SUM_BITS-1:0] five_eighths;
-
-  // shared partial sums
-  assign three_quarters = u - (u >>> 2);
-  assign five_eighths   = (u >>> 1) + (u >>> 3);
-
-  assign feed[0] = three_quarters - (u >>> 4);
-  assign feed[1] = five_eighths + (u >>> 5);
-  assign feed[2] = five_eighths - (u >>> 5);
-  assign feed[3] = five_eighths + (u >>> 7);
-  assign feed[4] = three_quarters + (u >>> 4);
-
-  function automatic logic signed [SUM_BITS-1:0] feedback(input int stage, input logic [3:0] code);
-    logic signed [SUM_BITS-1:0] step;
-    step = SUM_BITS'($signed({1'b0, code}) - 5'sd4) <<< (FRACTION - 2);
-    case (stage)
-      0:       feedback = step - (step >>> 2) - (step >>> 4);
-      1:       feedback = (step >>> 1) + (step >>> 3) + (step >>> 5);
-      2:       feedback = (step >>> 1) + (step >>> 3) - (step >>> 5);
-      3:       feedback = (step >>> 1) + (step >>> 3) + (step >>> 7);
-      default: feedback = step - (step >>> 2) + (step >>> 4);
-    endcase
-  endfunction
+  assign level_used = stage[0] ? level_next : level_pending;
 
   // ==========================================================================
-  // Integrator update
+  // Loop filter input
   // ==========================================================================
 
-  localparam logic signed [STATE_BITS-1:0] STATE_MAX = {1'b0, {(STATE_BITS - 1){1'b1}}};
-  localparam logic signed [STATE_BITS-1:0] STATE_MIN = {1'b1, {(STATE_BITS - 1){1'b0}}};
+  // Feed-in and feedback share the coefficient a_i, and the feedback step is a
+  // multiple of 2^22 while no shift exceeds 7, so a_i * u - a_i * step equals
+  // the same shift sum taken of v = u - step with identical floor rounding.
+  logic signed [SUM_BITS-1:0] step;
+  logic signed [SUM_BITS-1:0] v;
 
-  logic signed [SUM_BITS-1:0]   base       [5];
-  logic signed [SUM_BITS-1:0]   total      [5];
-  logic signed [STATE_BITS-1:0] state_next [5];
+  assign step = SUM_BITS'($signed({1'b0, level_used}) - 5'sd4) <<< (FRACTION - 2);
+  assign v    = u - step;
 
-  // The base terms do not depend on the level, so only the feedback
-  // subtraction and saturation follow the quantizer in the one-cycle loop.
-  assign base[0] = SUM_BITS'(state[0]) + feed[0];
-  assign base[1] = SUM_BITS'(state[1]) + feed[1] + (SUM_BITS'(state[0]) >>> 4);
-  assign base[2] = SUM_BITS'(state[2]) + feed[2] + (SUM_BITS'(state[1]) >>> 3);
-  assign base[3] = SUM_BITS'(state[3]) + feed[3] + (SUM_BITS'(state[2]) >>> 2);
-  assign base[4] = SUM_BITS'(state[4]) + feed[4] + (SUM_BITS'(state[3]) >>> 1);
+  // ==========================================================================
+  // Shared integrator datapath
+  // ==========================================================================
 
-  // Saturate when the bits above the state width differ from its sign bit
+  // Coefficient terms per stage, a subtracted term enters inverted with a carry
+  //   stage 0 (x5): v - v/4 + v/16     stage 2 (x3): v/2 + v/8 - v/32
+  //   stage 1 (x4): v/2 + v/8 + v/128  stage 3 (x2): v/2 + v/8 + v/32
+  logic signed [SUM_BITS-1:0] chain;
+  logic signed [SUM_BITS-1:0] term_one;
+  logic signed [SUM_BITS-1:0] term_two;
+  logic signed [SUM_BITS-1:0] term_three;
+  logic        [1:0]          carry_in;
+  logic signed [SUM_BITS-1:0] total;
+  logic signed [SUM_BITS-1:0] total_first;
+
   always_comb begin
-    for (int i = 0; i < 5; i++) begin
-      total[i] = base[i] - feedback(i, level_next);
-      if (total[i][SUM_BITS-1] && !(&total[i][SUM_BITS-2:STATE_BITS-1])) begin
-        state_next[i] = STATE_MIN;
-      end else if (!total[i][SUM_BITS-1] && (|total[i][SUM_BITS-2:STATE_BITS-1])) begin
-        state_next[i] = STATE_MAX;
-      end else begin
-        state_next[i] = total[i][STATE_BITS-1:0];
-      end
+    if (stage[0]) begin
+      chain      = SUM_BITS'(ring[1]) >>> 1;
+      term_one   = v;
+      term_two   = ~(v >>> 2);
+      term_three = v >>> 4;
+    end else if (stage[1]) begin
+      chain      = SUM_BITS'(ring[1]) >>> 2;
+      term_one   = v >>> 1;
+      term_two   = v >>> 3;
+      term_three = v >>> 7;
+    end else if (stage[2]) begin
+      chain      = SUM_BITS'(ring[1]) >>> 3;
+      term_one   = v >>> 1;
+      term_two   = v >>> 3;
+      term_three = ~(v >>> 5);
+    end else begin
+      chain      = SUM_BITS'(first) >>> 4;
+      term_one   = v >>> 1;
+      term_two   = v >>> 3;
+      term_three = v >>> 5;
     end
   end
+
+  assign carry_in    = {1'b0, stage[0]} + {1'b0, stage[2]};
+  assign total       = SUM_BITS'(ring[0]) + chain + term_one + term_two + term_three + SUM_BITS'(carry_in);
+  assign total_first = SUM_BITS'(first) + v + ~(v >>> 2) + ~(v >>> 4) + SUM_BITS'(2);
+
+  // Saturate when the bits above the state width differ from its sign bit
+  function automatic logic signed [STATE_BITS-1:0] saturate(input logic signed [SUM_BITS-1:0] value);
+    if (value[SUM_BITS-1] && !(&value[SUM_BITS-2:STATE_BITS-1])) begin
+      saturate = {1'b1, {(STATE_BITS - 1){1'b0}}};
+    end else if (!value[SUM_BITS-1] && (|value[SUM_BITS-2:STATE_BITS-1])) begin
+      saturate = {1'b0, {(STATE_BITS - 1){1'b1}}};
+    end else begin
+      saturate = value[STATE_BITS-1:0];
+    end
+  endfunction
 
   // ==========================================================================
   // Registers
@@ -131,20 +144,42 @@ module noise_shaper (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_q <= '0;
-      state   <= '{default: '0};
-      level   <= LEVEL_IDLE;
+      input_q       <= '0;
+      ring          <= '{default: '0};
+      first         <= '0;
+      level         <= LEVEL_IDLE;
+      level_pending <= LEVEL_IDLE;
+      stage         <= '0;
     end else if (soft_reset) begin
-      input_q <= '0;
-      state   <= '{default: '0};
-      level   <= LEVEL_IDLE;
-    end else if (update) begin
-      state   <= state_next;
-      level   <= level_next;
-      if (mute) begin
-        input_q <= '0;
-      end else begin
-        input_q <= scaled;
+      input_q       <= '0;
+      ring          <= '{default: '0};
+      first         <= '0;
+      level         <= LEVEL_IDLE;
+      level_pending <= LEVEL_IDLE;
+      stage         <= '0;
+    end else begin
+      stage <= {stage[2:0], update};
+
+      ring[0] <= ring[1];
+      ring[1] <= ring[2];
+      ring[2] <= ring[3];
+      ring[3] <= (|stage) ? saturate(total) : ring[0];
+
+      if (stage[0]) begin
+        level_pending <= level_next;
+      end
+
+      if (stage[3]) begin
+        first <= saturate(total_first);
+      end
+
+      if (update) begin
+        level <= level_pending;
+        if (mute) begin
+          input_q <= '0;
+        end else begin
+          input_q <= scaled;
+        end
       end
     end
   end
