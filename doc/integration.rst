@@ -10,15 +10,15 @@ integration receives it as a finished die for the 64-pin package. The
 views that the Makefile builds are listed below, with their state at this
 revision.
 
-==============  ================================================  ==========================
-View            Source                                            State
-==============  ================================================  ==========================
-Netlist         ``build/flow/lanes4/.../1_2_yosys.v`` (synthesis)  built by ``make synth``
-Placed DEF/odb  ``build/flow/lanes4/.../3_place.odb``             built by ``make place``
-SDC             ``constraints/asrc_chip.sdc``, mode by variable    committed
-GDS, LEF        routed database, seal ring and fill               not built yet
-Liberty, SPEF   extracted routed database                         not built yet
-==============  ================================================  ==========================
+==============  ==================================================  ==========================
+View            Source                                              State
+==============  ==================================================  ==========================
+Netlist         ``build/flow/lanes4/.../1_2_yosys.v`` (synthesis)   built by ``make synth``
+Placed odb      ``build/flow/lanes4/.../3_place.odb``               built by ``make place``
+SDC             ``constraints/asrc_chip.sdc``, mode by variable     committed
+GDS, LEF        routed database, seal ring and fill                 not built yet
+Liberty, SPEF   extracted routed database                           not built yet
+==============  ==================================================  ==========================
 
 Nothing under ``build/`` is committed. Every view is rebuilt from a clean
 checkout by the Makefile.

@@ -102,8 +102,8 @@ Its stages are listed below.
 ============  =========  ========================  ==========================================
 Stage         Rate out   Arithmetic                Function
 ============  =========  ========================  ==========================================
-halfband 1    768 kHz    one multiplier, 24 of 64  23 taps, 107.5 dB image rejection
-halfband 2    1.536 MHz  one multiplier, 32 of 64  15 taps, 123 dB image rejection
+halfband 1    768 kHz    shared multiplier         23 taps, 107.5 dB image rejection
+halfband 2    1.536 MHz  shared multiplier         15 taps, 123 dB image rejection
 CIC           6.144 MHz  adders only               order 3, R = 4, M = 1, gain 16
 noise shaper  6.144 MHz  shifts and adders         fifth order, nine levels, saturating state
 DWA           6.144 MHz  none                      rotation over eight unit elements
@@ -114,7 +114,11 @@ coefficients at 2\ :sup:`-17`. Halfband 1 uses 80910, -21009, 7511, -2339,
 526 and -63, and halfband 2 uses 78744, -16312, 3502 and -398. Each output is
 y = sat24((acc + 2\ :sup:`16`) >>> 17) from a 44-bit accumulator. The
 passband is 0 to 86 kHz (0.45 x 192 kHz), with a ripple of 4e-6 in halfband 1.
-The CIC integrators wrap modulo 2\ :sup:`28`, and the output is
+One Booth multiplier serves both halfbands in 56 of the 64 cycles of a
+frame, and each history advances one place a cycle so that the multiplier
+reads fixed registers. The CIC output equals that of integrators wrapping
+modulo 2\ :sup:`28`, computed as a polyphase sum of the last three inputs
+with the weights 1, 3, 6, 10, 12, 12, 10, 6, 3, 1. The output is
 (v + 8) >>> 4, which needs no saturation because every tap of its impulse
 response is positive.
 
@@ -131,7 +135,8 @@ update is
 
 with the coefficients listed below. The middle term is absent for i = 1. L
 and the states are computed from the stored input, which then loads the new
-sample. Each product is a sum of arithmetic shifts, rounded down.
+sample. The level is ready one MCLK cycle after an update, and the four
+integrator updates share one adder over the rest of the element period. Each product is a sum of arithmetic shifts, rounded down.
 
 =  ==================  ===========
 i  a\ :sub:`i`         s\ :sub:`i`
@@ -560,29 +565,30 @@ for more than half of each frame, and their clock gates are closed then.
 ----------------
 
 The core is square and sized for 56% utilization of cells and macros. The
-plan and the first synthesis with four lanes give the areas listed below.
-The synthesized cell area leaves out the synthesis buffers, which the flow
-removes, and counts each flop at the area of its scan twin.
+plan and the synthesis with four lanes of run P3 (``runs/p3_placement.rst``)
+give the areas listed below. The synthesized cell area leaves out the
+synthesis buffers, which the flow removes, and counts each flop at the area
+of its scan twin.
 
-=====================  =====  ===============  ==========  =====================
-Item                   Count  Each (um)        Plan (um2)  First synthesis (um2)
-=====================  =====  ===============  ==========  =====================
+=====================  =====  ===============  ==========  ===============
+Item                   Count  Each (um)        Plan (um2)  Run P3 (um2)
+=====================  =====  ===============  ==========  ===============
 coefficient macro      4      784.48 x 191.34  600,410     600,410
 history macro          4      702.83 x 136.97  385,067     385,067
-standard cells                                 630,000     939,964
-total                                          1,615,476   1,925,440
-core side at 56% (um)                          1,698.5     1,854.3
-=====================  =====  ===============  ==========  =====================
+standard cells                                 630,000     831,302
+total                                          1,615,476   1,816,779
+core side at 56% (um)                          1,698.5     1,801.2
+=====================  =====  ===============  ==========  ===============
 
 The flow rounds the core width to the 0.48 um site and the height to a pair
-of 3.78 um rows, which gives a core of 1,854.72 x 1,859.76 um. The core is
+of 3.78 um rows, which gives a core of 1,801.44 x 1,806.84 um. The core is
 never made narrower than the 1,649 um that the outer macro rows need
 (section 8.2).
 
 The die adds 393.12 um on each side of the core. This holds 70 um of seal
 ring offset, the 70 um bond pad, the 180 um pad cell and 73.12 um for the
 core ring and the pad nets, on a step of 30.24 um that is a multiple of both
-the site and the row pair. The die is therefore 2,646 um square. The 16 pads
+the site and the row pair. The die of run P3 is therefore 2,593.08 um square. The 16 pads
 of a side sit at an even pitch between the 180 um corner cells, in the order
 of ``flow/pad_order.csv``, with the supply pads in positions 7 to 10.
 

@@ -1,6 +1,6 @@
-##############################
+###############################
 P2: placement at commit 09c4337
-##############################
+###############################
 
 P2 is the first run from committed files: ``make place LANES=4 THREADS=8``
 and ``make synth LANES=8 THREADS=3`` on commit 09c4337. Synthesis took about

@@ -17,6 +17,8 @@ Run   Commit   LANES     Stage        WNS (ns)   TNS (ns)  Hold      Over-  DRC 
 P1    (tree)   4         placement    +1.32      0         -0.24     n/r    n/r       not kept      59,018
 P2    09c4337  4         placement    +1.32      0         -0.24     n/r    n/r       1,986,149     59,104
 S2    09c4337  8         synthesis    n/r        n/r       n/r       n/r    n/r       n/r           78,645
+P3    7fd46e0  4         placement    +0.64      0         -0.23     n/r    n/r       1,873,095     48,593
+S3    7fd46e0  8         synthesis    n/r        n/r       n/r       n/r    n/r       n/r           68,126
 ====  =======  ========  ===========  =========  ========  ========  =====  ========  ============  ======
 
 n/r: not reached by that run. P1 ran on a working tree between commits

@@ -10,7 +10,38 @@ level with 64 pads, eight SRAM macros and a 115 MHz core clock.
 
 ![placed asrc_chip](runs/layout_place.png)
 
-STATUS_TABLE
+The design is **not signed off**. It has been taken through synthesis and
+placement. Clock trees, routing, the GDS with seal ring and fill, and the
+full `signoff run` are the next work. The table below compares the targets
+with what has been measured. Runs are described in `runs/`. Bench figures
+come from `make bench` (`signoff run --only lock,design,bench`) at commit
+f5bfe3f and again on the latest commit. Placement figures come from run P3
+at commit 7fd46e0.
+
+| target | specification | measured | where | state |
+|---|---|---|---|---|
+| core clock | 115 MHz (8.695 ns) at slow corner | WNS +0.64 ns, TNS 0, placement parasitics, ideal clocks | P3 | open until routed |
+| mclk, tdm_bclk, spi_sclk | 40.69, 40.69, 100 ns | +4.66, +15.99, +3.51 ns | P3 | open until routed |
+| element outputs | 18 ns against elem_clk into 10 pF | +13.45 ns | P3 | open until routed |
+| hold | 50 ps uncertainty, fast corner | -0.23 ns at SRAM inputs before the clock tree | P3 | open |
+| constraints | budgets, uncertainty, derates, every endpoint constrained | early sdc, constrained, exceptions PASS | P3, `make early` | met at placement |
+| frame latency | at most 160 core cycles | 142 | bench workload | met (RTL) |
+| underruns | 0 | 0 | bench workload | met (RTL) |
+| frames checked | at least 128 | 136, bit-exact against the models | bench workload | met (RTL) |
+| core | square, 56% utilization | 1,801.44 x 1,806.84 um, 56.1% | P3 | met |
+| die | priced on area | 2,593.08 um square | P3 | |
+| cells | about 32,000 (ceiling 64,000) | 48,593 logic cells at LANES 4, 68,126 at LANES 8 | P3, S3 | over the estimate |
+| pads | 16 a side, supplies per side | 64 pads against the pin order | `make check-floorplan` | met |
+| layers | signals Metal1 to Metal5, grid TopMetal1/2, Metal5 over SRAMs | signals Metal2 to Metal5, straps on every SRAM | `make check-floorplan` | met at placement |
+| scan | 8 chains within 5%, shift at 25 MHz | 8 x 910 flops, spread 0.0%; shift timing not run | P3 | open |
+| memory test | march at 115 MHz, netlist simulation, BIST mode at both corners | passes on RTL (5,132 cycles); netlist and BIST timing not run | bench mbist, tests/unit/mbist | open |
+| IR drop | at most 3% per rail | not measured | | open |
+| seal ring, fill, DRC, LVS | kit decks, no waiver | not built | | open |
+| coverage | 90% lines and branches | PASS | `signoff run --only coverage` | met |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30 at commit f5bfe3f | `signoff run --only mutants` | open, in signoff/pending |
+
+What is open is listed with its figure in `signoff/pending`. The bench has
+no failing run, so `tb/pending` is absent.
 
 ## Using the repository
 
