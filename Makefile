@@ -24,7 +24,7 @@ unit:
 	bash tests/unit/control/run.sh
 
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out build/signoff/bench
 
 vectors:
 	python3 model/coefgen.py

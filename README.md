@@ -47,7 +47,7 @@ no failing run, so `tb/pending` is absent.
 
 | command | what it does |
 |---|---|
-| `make test` | unit benches in tests/unit, then `signoff run` of lock, design and the top-level bench |
+| `make test` | unit benches in tests/unit, then `signoff run` of lock, design, the top-level bench, coverage, mutants and goals |
 | `make place LANES=4` | ORFS synthesis, pad ring, floorplan, power grid, scan and placement under build/flow/lanes4 |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets held against the placed database |
