@@ -10,6 +10,7 @@ cd "$root"
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 build=build/resampler/unit
+mkdir -p "$build"
 vectors=${1:-tests/cases/resampler_vectors.hex}
 status=0
 
