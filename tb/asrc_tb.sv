@@ -112,8 +112,13 @@ module asrc_tb;
     .elements (elem_out)
   );
 
-  // elem_out[23:16] are scan inputs in test mode only, so the bench leaves
-  // every element line undriven.
+  // elem_out[23:16] are scan inputs in test mode only, and the bench drives
+  // them only there.
+  logic       scan_drive;
+  logic [7:0] scan_pattern;
+
+  assign elem_out[23:16] = scan_drive ? scan_pattern : 8'bz;
+
   asrc_chip dut (
     .core_clk  (core_clk),
     .mclk      (mclk),
@@ -299,6 +304,8 @@ module asrc_tb;
     rst_n = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
+    scan_drive = 1'b0;
+    scan_pattern = '0;
     ctrl_shadow = CTRL_TDM_SRST | CTRL_CORE_SRST | CTRL_MCLK_SRST;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";

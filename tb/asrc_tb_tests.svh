@@ -295,7 +295,8 @@ endtask
 
 // Four DC levels at RATIO 0.5 - 37 x 2^-18, so f falls through its whole
 // range from 0. Beyond the comparison with the model, the element levels of
-// each channel must average to the same value in every window.
+// each channel must average to the same value in every window. fsync is high
+// for the whole of slot 0 here, and only its rise may start a frame.
 localparam logic [31:0] DC_RATIO = 32'h0080_0000 - 32'd37 * 32'd64;
 
 task automatic test_dc();
@@ -319,6 +320,7 @@ task automatic test_dc();
   read_info("tests/cases/bench_dc_tdm_info.hex");
   u_source.use_table("tests/cases/bench_dc_tdm.hex", int'(info_words[0]), 32'h7fff_ffff);
   u_source.set_rate(RATE_192K);
+  u_source.fsync_width = 32;
   u_source.start();
   read_info("tests/cases/bench_dc_coef_info.hex");
   u_spi.set_period(20.0);
@@ -360,6 +362,39 @@ task automatic test_dc();
   check(window_errors == 0 && underruns == 0,
         $sformatf("WINDOW_ERRORS %0d, UNDERRUNS %0d in DC traffic", window_errors, underruns));
   check(irq === 1'b0, "irq high in DC traffic");
+  scan_input_pads();
+endtask
+
+// In test mode elem_out[23:16] are scan inputs with their drivers off, so
+// they show what the bench drives while channel 2 still carries its DC level.
+// Test mode is entered here in traffic, where the element registers hold
+// ones, and the chip is reset afterwards.
+task automatic scan_input_pads();
+  logic [7:0] patterns[3] = '{8'h00, 8'hA5, 8'h5A};
+  int wrong;
+  int ones;
+
+  wrong = 0;
+  ones = 0;
+  for (int k = 0; k < 16; k++) begin
+    @(negedge mclk);
+    ones += $countones(elem_out[23:16]);
+  end
+  check(ones > 0, "channel 2 elements idle before the test-mode check");
+  u_monitor.disarm();
+  test_mode = 1'b1;
+  scan_drive = 1'b1;
+  foreach (patterns[i]) begin
+    scan_pattern = patterns[i];
+    for (int k = 0; k < 32; k++) begin
+      @(negedge core_clk);
+      wrong += elem_out[23:16] !== patterns[i];
+    end
+  end
+  scan_drive = 1'b0;
+  test_mode = 1'b0;
+  check(wrong == 0, $sformatf("elem_out[23:16] differed from the scan inputs in %0d of 96 test-mode cycles", wrong));
+  chip_reset(1000.0);
 endtask
 
 // ============================================================================
@@ -710,8 +745,9 @@ task automatic test_resets();
   real held;
   real held_from;
   real delay;
+  int offset;
 
-  deadline_us = 5000.0;
+  deadline_us = 7000.0;
   if (!$value$plusargs("seed=%d", seed)) begin
     seed = 1;
   end
@@ -827,17 +863,20 @@ task automatic test_resets();
   reg_expect(ADDRESS_MBIST_STATUS, 32'h6, 32'hFFFF, "march after rst_n cut the previous one");
 
   // rst_n at its minimum length with BCLK at 32 kHz, the clock that sets it
-  frame_index_after_reset();
+  frame_index_after_reset(offset);
+
+  // window errors from a fixed ratio that outruns the input
+  window_recovery(offset);
+  window_errors_held_off(offset);
 endtask
 
 // rst_n of 733 ns at a random point of a 32 kHz frame. The TDM receiver is
 // released in the middle of a frame, so index 0 is the frame after it.
-task automatic frame_index_after_reset();
+task automatic frame_index_after_reset(output int offset);
   real tdm_frame;
   real delay;
   real landing;
   int first_frame;
-  int offset;
 
   u_source.set_rate(32000.0);
   tdm_frame = 256.0 * u_source.half_period;
@@ -1167,19 +1206,25 @@ task automatic check_tone(input string what);
 endtask
 
 // Lock is taken as settled when lock is high and WINDOW_ERRORS stands still
-// over 200 us.
+// over 200 us, polled every 50 us.
 task automatic wait_for_lock(input string what, input real timeout, output bit locked);
-  logic [31:0] errors_start;
-  logic [31:0] errors_end;
+  logic [31:0] history [4];
+  logic [31:0] errors;
   real start;
+  int polls;
   start = $realtime;
   locked = 1'b0;
-  reg_read(ADDRESS_WINDOW_ERRORS, errors_start);
+  polls = 0;
+  reg_read(ADDRESS_WINDOW_ERRORS, errors);
+  foreach (history[i]) begin
+    history[i] = errors;
+  end
   while (!locked && $realtime - start < timeout) begin
-    #(200000.0);
-    reg_read(ADDRESS_WINDOW_ERRORS, errors_end);
-    locked = lock === 1'b1 && mute === 1'b0 && errors_end == errors_start;
-    errors_start = errors_end;
+    #(50000.0);
+    reg_read(ADDRESS_WINDOW_ERRORS, errors);
+    polls++;
+    locked = polls >= 4 && lock === 1'b1 && mute === 1'b0 && errors == history[polls % 4];
+    history[polls % 4] = errors;
   end
   check(locked, $sformatf("%s: no lock within %0.0f us", what, timeout / 1000.0));
   if (locked) begin
@@ -1194,7 +1239,7 @@ task automatic tracking_start(input real rate);
   u_source.use_tone(TONE_AMPLITUDE, TONE_FREQUENCY);
   u_source.set_rate(rate);
   u_source.start();
-  #(300000.0);
+  #(20000.0);
   u_monitor.arm();
   ctrl_clear(CTRL_MCLK_SRST);
 endtask
@@ -1308,7 +1353,7 @@ endtask
 // lockloss
 // ============================================================================
 
-// BCLK stops for 680 us at 192 kHz. The tracker's frame-event timeout of
+// BCLK stops for 380 us at 192 kHz. The tracker's frame-event timeout of
 // 2,047 MCLK cycles drops lock about 32 requests after the last frame, while
 // the read position is still 48 samples behind the write index, so a stopped
 // BCLK gives no window error and no request until the tracker reacquires.
@@ -1366,7 +1411,7 @@ task automatic test_lockloss();
   #(20000.0);
   reg_read(ADDRESS_LAST_POSITION, position_frozen);
   reg_read(ADDRESS_FRAMES, frames_frozen);
-  #(500000.0);
+  #(250000.0);
   reg_read(ADDRESS_LAST_POSITION, position);
   reg_read(ADDRESS_FRAMES, frames);
   check(position == position_frozen && frames == frames_frozen,
@@ -1404,4 +1449,175 @@ task automatic test_lockloss();
   ctrl_clear(CTRL_MUTE_FORCE);
   #(3.0 * MCLK_PERIOD + 50.0);
   check(mute === 1'b0, "mute high three MCLK cycles after mute_force was cleared");
+endtask
+
+// ============================================================================
+// Window errors
+// ============================================================================
+
+localparam int  WINDOW_STEPS  = 320;
+localparam real WINDOW_SETTLE = 100000.0;
+
+// Source frames sent 1 us after lock last rose, with the frame whose event set it
+int frames_at_lock;
+
+always @(posedge lock) begin
+  #(1000.0);
+  frames_at_lock = u_source.frames_sent;
+end
+
+function automatic int chip_lag(input logic [31:0] position, input int offset);
+  return ((u_source.frames_sent - 1 - offset - int'(index_of(position))) % 256 + 256) % 256;
+endfunction
+
+// One window error: the core counts and flags it, the MCLK side mutes and
+// drops lock, and at the next frame event the read position is back at the
+// newest index - 64. offset is the source frame number of chip index 0.
+// With enable set, the episode starts by setting rs_en.
+task automatic window_episode(input string what, input int offset, input bit enable, input real timeout);
+  logic [31:0] errors_start;
+  logic [31:0] errors_end;
+  logic [31:0] flags;
+  logic [31:0] position;
+  logic [31:0] start;
+  int lock_start;
+  int mute_start;
+  int requests;
+  int expected;
+  bit seen;
+
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_start);
+  lock_start = lock_edges;
+  mute_start = mute_edges;
+  if (enable) begin
+    ctrl_set(CTRL_RS_EN);
+  end
+  wait_for_irq(1'b1, timeout, seen);
+  check(seen, $sformatf("%s: no window error within %0.0f us", what, timeout / 1000.0));
+  if (!seen) begin
+    return;
+  end
+
+  #(WINDOW_SETTLE);
+  reg_read(ADDRESS_LAST_POSITION, position);
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_end);
+  reg_read(ADDRESS_IRQ_FLAGS, flags);
+  requests = int'(position[16:0]);
+  start = (position - 32'(requests) * COUNTING_STEP) & 32'h03ff_ffff;
+  expected = ((frames_at_lock - 1 - offset - 64) % 256 + 256) % 256;
+  note($sformatf("%s: %0d window errors, lock changed %0d times, mute %0d, then index %0d after %0d requests", what,
+                 errors_end - errors_start, lock_edges - lock_start, mute_edges - mute_start, start[25:18],
+                 requests));
+  check(errors_end - errors_start >= 1 && errors_end - errors_start <= 2,
+        $sformatf("%s: WINDOW_ERRORS grew by %0d", what, errors_end - errors_start));
+  check((flags & (IRQ_WINDOW_ERROR | IRQ_LOCK_LOST)) == (IRQ_WINDOW_ERROR | IRQ_LOCK_LOST),
+        $sformatf("%s: IRQ_FLAGS 0x%0h, window_error and lock_lost expected", what, flags));
+  check(lock_edges - lock_start >= 2 && mute_edges - mute_start >= 2,
+        $sformatf("%s: lock changed %0d times and mute %0d times, a fall and a rise of each expected", what,
+                  lock_edges - lock_start, mute_edges - mute_start));
+  check(lock === 1'b1 && mute === 1'b0, $sformatf("%s: lock %b, mute %b after the realignment", what, lock, mute));
+  check(start[17:0] == 0 && int'(start[25:18]) == expected,
+        $sformatf("%s: LAST_POSITION 0x%07h is %0d requests from 0x%07h, expected index %0d whole", what, position,
+                  requests, start, expected));
+  reg_write(ADDRESS_IRQ_FLAGS, '1);
+endtask
+
+// With BCLK at 32 kHz and the fixed ratio of 192 kHz the read position gains
+// 0.42 samples a request on the write index, so the lag leaves the window
+// 137 requests after the alignment.
+task automatic window_recovery(input int offset);
+  real start;
+
+  reg_write(ADDRESS_IRQ_ENABLE, IRQ_WINDOW_ERROR);
+  reg_write(ADDRESS_IRQ_FLAGS, '1);
+  u_monitor.arm();
+  ctrl_clear(CTRL_MCLK_SRST);
+  start = $realtime;
+  while (lock !== 1'b1 && $realtime - start < 100000.0) begin
+    #(100.0);
+  end
+  check(lock === 1'b1, "no lock within 100 us of the MCLK release at 32 kHz");
+  window_episode("window error at 32 kHz", offset, 1'b0, 600000.0);
+endtask
+
+// With rs_en = 0 the lag drifts down through 0 to above the window, and BCLK
+// then returns to 192 kHz to hold it there. The window error found at the end
+// thus rests on the upper bound, and those at 32 kHz on the lower one.
+// Answers without rs_en carry no window error. A
+// CTRL write that sets core_srst and rs_en together is swept over a request
+// period in core-cycle steps, so one lands on a window check. None may count
+// or flag a window error, and lock and mute hold. Setting rs_en then gives
+// one window error and a realigned position.
+task automatic window_errors_held_off(input int offset);
+  logic [31:0] errors_start;
+  logic [31:0] errors_end;
+  logic [31:0] flags;
+  logic [31:0] position;
+  int lock_start;
+  int mute_start;
+  int first_period;
+  int level_low;
+  int level_high;
+  int lag;
+  real origin;
+  real start;
+
+  ctrl_clear(CTRL_RS_EN);
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_start);
+  lock_start = lock_edges;
+  mute_start = mute_edges;
+  lag = 64;
+  start = $realtime;
+  while ((lag < 200 || lag > 250) && $realtime - start < 600000.0) begin
+    reg_read(ADDRESS_LAST_POSITION, position);
+    lag = chip_lag(position, offset);
+  end
+  check(lag >= 200 && lag <= 250, $sformatf("lag %0d, did not drift out of the window with rs_en = 0", lag));
+  u_source.set_rate(RATE_192K);
+  first_period = u_monitor.periods;
+
+  // One CTRL write sets both bits and the next clears both. SCLK runs at
+  // 20 ns here so that a step fits in one request period.
+  u_spi.set_period(20.0);
+  origin = $realtime + 1000.0;
+  for (int k = 0; k < WINDOW_STEPS; k++) begin
+    #(origin + real'(k) * (FRAME_PERIOD + core_period + 0.05) - $realtime);
+    ctrl_set(CTRL_CORE_SRST | CTRL_RS_EN);
+    ctrl_clear(CTRL_CORE_SRST | CTRL_RS_EN);
+  end
+  u_spi.set_period(SCLK_PERIOD);
+
+  // the last steps held the core through every request
+  #(3.0 * FRAME_PERIOD);
+  reg_read(ADDRESS_LAST_POSITION, position);
+  lag = chip_lag(position, offset);
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_end);
+  reg_read(ADDRESS_IRQ_FLAGS, flags);
+  level_low = 8;
+  level_high = 0;
+  for (int q = first_period; q < u_monitor.periods; q++) begin
+    for (int c = 0; c < 4; c++) begin
+      level_low = u_monitor.level(q, c) < level_low ? u_monitor.level(q, c) : level_low;
+      level_high = u_monitor.level(q, c) > level_high ? u_monitor.level(q, c) : level_high;
+    end
+  end
+  note($sformatf("%0d core_srst and rs_en steps at lag %0d: %0d window errors, IRQ_FLAGS 0x%0h, levels %0d to %0d",
+                 WINDOW_STEPS, lag, errors_end - errors_start, flags, level_low, level_high));
+  check(lag < 8 || lag > 120, $sformatf("lag %0d inside the window after the sweep", lag));
+  check(errors_end == errors_start, $sformatf("%0d window errors with rs_en = 0 or under core_srst",
+                                              errors_end - errors_start));
+  check((flags & (IRQ_WINDOW_ERROR | IRQ_LOCK_LOST)) == 0 && irq === 1'b0,
+        $sformatf("IRQ_FLAGS 0x%0h, irq %b with rs_en = 0 or under core_srst", flags, irq));
+  check(lock_edges == lock_start && mute_edges == mute_start && lock === 1'b1 && mute === 1'b0,
+        $sformatf("lock changed %0d times and mute %0d times with rs_en = 0", lock_edges - lock_start,
+                  mute_edges - mute_start));
+  check(level_low >= 3 && level_high <= 5, $sformatf("element levels %0d to %0d on zero samples", level_low,
+                                                     level_high));
+
+  window_episode("rs_en set outside the window", offset, 1'b1, 20000.0);
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_start);
+  #(50000.0);
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_end);
+  check(errors_end == errors_start && lock === 1'b1,
+        $sformatf("%0d window errors after the realignment, lock %b", errors_end - errors_start, lock));
 endtask

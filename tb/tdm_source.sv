@@ -24,6 +24,7 @@ module tdm_source #(
   bit  stop_request;
   int  frames_sent;
   int  idle_bits = 8;
+  int  fsync_width = 1;
 
   // sample sources
   int          source_kind;
@@ -149,6 +150,7 @@ module tdm_source #(
 
   // Data and fsync change on the falling edge. Each start sends a few idle
   // bits with fsync low, because a frame begins only at an fsync rise.
+  // fsync stays high for the first fsync_width bits of every frame.
   task automatic send_bit(input logic frame_start, input logic data_bit);
     bclk = 1'b0;
     fsync = frame_start;
@@ -167,7 +169,7 @@ module tdm_source #(
       while (!stop_request) begin
         frame_bits = next_frame(frames_sent);
         for (int b = 0; b < 128 && !stop_request; b++) begin
-          send_bit(b == 0, frame_bits[127 - b]);
+          send_bit(b < fsync_width, frame_bits[127 - b]);
           if (b == 127) begin
             frames_sent++;
           end
