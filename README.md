@@ -37,11 +37,32 @@ at commit 7fd46e0.
 | memory test | march at 115 MHz, netlist simulation, BIST mode at both corners | passes on RTL (5,132 cycles); netlist and BIST timing not run | bench mbist, tests/unit/mbist | open |
 | IR drop | at most 3% per rail | not measured | | open |
 | seal ring, fill, DRC, LVS | kit decks, no waiver | not built | | open |
-| coverage | 90% lines and branches | PASS | `signoff run --only coverage` | met |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30 at commit f5bfe3f | `signoff run --only mutants` | open, in signoff/pending |
+| coverage | 90% lines and branches | PASS | `make bench` on the latest commit | met |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `make bench` on the latest commit | met |
 
-What is open is listed with its figure in `signoff/pending`. The bench has
-no failing run, so `tb/pending` is absent.
+Every check that CI runs passes, so `tb/pending` and `signoff/pending` are
+absent. The checks that need a routed database (gate-level simulation,
+equivalence, crossings, structure, slack with extracted parasitics, clock
+trees, power, IR drop, routing, antennas, DRC and LVS) have not been run, and
+none of them counts as met. The known weak points are listed below.
+
+- Units are not placed in the bands that the floorplan plans. Lanes sit in
+  the outer bands and the MCLK back end fills the middle of the lane band
+  (`runs/p3_placement.rst`).
+- The worst core_clk path runs from the last written history index through
+  the window check into the 32-bit window-error counter (7.43 ns).
+- Fast-corner hold fails by 0.23 ns at the SRAM data inputs before the clock
+  tree; the SRAM clock branch that covers it is not built yet.
+- The cell count is about 1.5 times the planned 32,000.
+- Four bench runs load coefficients with SCLK at 20 ns, above the specified
+  10 MHz, to keep the runs short. The workload run uses every clock at its
+  stated period.
+- The idle cycles around BIST_EN are asserted only in the MBIST unit bench,
+  because the top-level bench does not reach inside the chip. High impedance
+  on spi_miso is not seen by the two-state simulator.
+- The resampler's linear interpolation between 64 phases bounds the output
+  error at 8.4e-3 of full scale in the coherent worst case (-41.6 dBFS,
+  specification section 1.2); the model's SQNR figures are for the back end.
 
 ## Using the repository
 
