@@ -54,9 +54,20 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Test mode capture in the implementation view. Once the tree is built a
+# second clock on the core_clk pad follows the test clock muxes, so that hold
+# between the functional trees, which a capture cycle exercises, is repaired
+# with everything else. The functional core_clk stops at the test inputs.
+set scan_period 40.0
+set capture_view [expr {$mode eq "impl" && $tree_built}]
+if {$capture_view} {
+  create_clock -name scan_clk -period $scan_period -add [get_ports core_clk]
+  set_propagated_clock [get_clocks scan_clk]
+}
+
 # Setup 3% of the period rounded up to the picosecond, hold 50 ps
 set periods [dict create core_clk $core_period mclk $mclk_period tdm_bclk $bclk_period \
-  spi_sclk $sclk_period elem_clk $mclk_period]
+  spi_sclk $sclk_period elem_clk $mclk_period scan_clk $scan_period]
 foreach clock [get_clocks *] {
   set period [dict get $periods [get_name $clock]]
   set_clock_uncertainty -setup [expr {ceil(30.0 * $period) / 1000.0}] $clock
@@ -107,16 +118,17 @@ switch $mode {
     }
   }
   shift {
-    # Test clock muxes select core_clk for every register in shift mode
+    # Test clock muxes select core_clk for every register in test mode.
+    # scan_en stays free, so that both shift and capture cycles are timed.
     set_case_analysis 1 [get_ports test_mode]
-    # Scan enable high while shifting
-    set_case_analysis 1 [get_ports scan_en]
   }
   impl {
-    # test_mode is held low in the implementation view because a free select
-    # would carry the 8.695 ns core_clk through the test clock muxes into the
-    # MCLK, BCLK and SCLK domains.
-    set_case_analysis 0 [get_ports test_mode]
+    if {!$capture_view} {
+      # test_mode is held low before the tree is built, because a free
+      # select would carry the 8.695 ns core_clk into the MCLK, BCLK and
+      # SCLK domains.
+      set_case_analysis 0 [get_ports test_mode]
+    }
   }
 }
 
@@ -125,8 +137,28 @@ switch $mode {
 # through a mux select that is held constant.
 set clock_muxes [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*" *clk_mux*u_cell]
 if {$mode eq "shift"} {
-  # Functional clocks are deselected while shifting
+  # Functional clocks are deselected in test mode
   set_disable_timing -from A0 -to X $clock_muxes
+} elseif {$capture_view} {
+  # Read again after the tree in the flow's session, the SDC first lifts the
+  # holds that the view before the tree put on the test path.
+  unset_case_analysis [get_ports test_mode]
+  unset_disable_timing -from A1 -to X $clock_muxes
+  # Only the capture clock passes the test inputs
+  set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] \
+    [get_pins -of_objects $clock_muxes -filter "lib_pin_name == A1"]
+  # Test mode and functional mode never run together
+  set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
+    -group [get_clocks {core_clk mclk tdm_bclk spi_sclk elem_clk}]
+  # Chain ends of these domains reach the element pads only in test mode,
+  # where scan_clk times them
+  set_false_path -from [get_clocks {core_clk tdm_bclk spi_sclk}] -to [get_clocks elem_clk]
+  # Lockup latches carry shift data only, which scan_clk times
+  set_false_path -from [get_clocks {core_clk mclk tdm_bclk spi_sclk}] \
+    -through [get_pins -of_objects [get_cells scan_lockup_*] -filter "direction == output"]
+  # With both corners in one session the forwarded clock's latency mixes
+  # them, so element output hold is judged per corner at sign-off instead.
+  set_false_path -hold -to [get_ports {elem_out[*]}]
 } else {
   # core_clk reaches the MCLK, BCLK and SCLK domains only in test mode
   set_disable_timing -from A1 -to X $clock_muxes
@@ -211,8 +243,10 @@ if {$mode eq "shift"} {
 }
 
 # Every pad is timed against core_clk in shift mode, where all registers
-# run from it.
+# run from it. The tester changes scan_en between cycles.
 if {$mode eq "shift"} {
+  set_input_delay  -clock core_clk -max $shift_budget [get_ports scan_en]
+  set_input_delay  -clock core_clk -min 1.0  [get_ports scan_en]
   set shift_inputs [get_ports {mclk tdm_bclk spi_sclk tdm_fsync tdm_sdata spi_mosi}]
   set_input_delay  -clock core_clk -max $shift_budget $shift_inputs
   set_input_delay  -clock core_clk -min 1.0  $shift_inputs

@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk: synthesis, floorplan and placement through ORFS
+# flow.mk: ORFS stages from synthesis to the final database
 # ==============================================================================
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -16,7 +16,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   LANES=$(LANES) \
   NUM_CORES=$(THREADS)
 
-.PHONY: synth floorplan place check-floorplan
+.PHONY: synth floorplan place cts grt route finish check-floorplan
 
 synth:
 	$(ORFS) synth
@@ -26,6 +26,18 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
 
 check-floorplan: place
 	openroad -exit -no_splash -python scripts/check_floorplan.py \
