@@ -80,7 +80,8 @@
       "+test=lockloss",
       "+test=mirror",
       "+test=dc",
-      "+test=handshake"
+      "+test=handshake",
+      "+test=window"
     ]
   },
   "spec": "doc/specification.rst",

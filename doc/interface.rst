@@ -74,10 +74,11 @@ The first frame completed after ``rst_n`` has index 0, and the index counts
 modulo 256. After ``rst_n`` or ``tdm_srst`` ends, a frame starts only after
 ``tdm_fsync`` has been sampled low at least once.
 
-When BCLK stops, ``lock`` falls 2,047 MCLK cycles after the last frame
-event, IRQ_FLAGS.lock_lost is set, ``mute`` rises and no requests are raised, so
-FRAMES, LAST_POSITION and WINDOW_ERRORS stay as they are. When BCLK
-returns, the tracker reacquires and sets ``lock`` again.
+When BCLK stops, in tracking and in fixed-ratio mode, ``lock`` falls 2,047
+MCLK cycles after the last frame event, IRQ_FLAGS.lock_lost is set, ``mute``
+rises and no requests are raised, so FRAMES, LAST_POSITION and WINDOW_ERRORS
+stay as they are. When BCLK returns, the tracker reacquires and sets
+``lock`` again.
 
 3 SPI
 =====
@@ -131,10 +132,15 @@ data, so a COEF_DATA read advances COEF_ADDR once for every requested group.
 
 ``spi_csn`` must fall at least 50 ns before the first rising SCLK edge, rise
 at least 50 ns after the last rising edge, and stay high for at least
-100 ns. SCLK stays low while ``spi_csn`` is high. ``rst_n`` must rise while
-``spi_csn`` is high. The pin budgets are 45 ns of input delay on
-``spi_mosi`` and 50 ns of output delay on ``spi_miso``, both against
-``spi_sclk``.
+100 ns. SCLK stays low while ``spi_csn`` is high. The pin budgets are 45 ns
+of input delay on ``spi_mosi`` and 50 ns of output delay on ``spi_miso``,
+both against ``spi_sclk``.
+
+A transaction that ``rst_n`` interrupts is ignored from the fall of ``rst_n``
+to the next rise of ``spi_csn``, however its bits continue, and MISO stays 0
+meanwhile. After ``rst_n`` a transaction is received if ``spi_csn`` is high
+for at least 8.7 ns (one core_clk period) before ``rst_n`` rises, and
+``spi_csn`` may fall at once after the rise.
 
 4 Element outputs
 =================
@@ -308,11 +314,13 @@ CTRL write that releases the core during a march         the march runs on, the 
 port B read and port A write on one history address      cannot occur, the window check keeps them at least seven addresses apart
 port A read (eight lanes) and a history write            cannot occur, writes wait for the idle part of the frame
 request while ``rs_en`` = 0                              answered at once with zero samples, not counted
+request on a frame not written since ``rst_n``           zero samples with window_error, counted, frame muted, tracker reacquires
+``rs_en`` set while BCLK is stopped                      no request once ``lock`` has fallen, ``mute`` stays high
 request during ``core_srst``                             not answered, the MCLK side counts an underrun
 result during ``mclk_srst``                              discarded
 soft reset during a crossing transfer                    no transfer is created or lost, a toggle change after the release is taken
 soft reset during an SPI transaction                     no effect on the SPI transaction or the registers
-``rst_n`` during an SPI transaction                      the transaction is lost
+``rst_n`` during an SPI transaction                      the rest of it is ignored up to the next ``spi_csn`` rise
 LATENCY_MAX write in the cycle a frame completes         the register takes that frame's latency
 IRQ_FLAGS clear in the cycle of a new event              the new event wins, and the flag stays set
 counter read in the cycle it counts                      the old or the new value, the order is free

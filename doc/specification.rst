@@ -210,7 +210,7 @@ The three sign-off modes are set by case analysis, as listed below.
 Mode   ``test_mode``  ``scan_en``  MBIST run register  core_clk
 =====  =============  ===========  ==================  ========
 func   0              0            0                   8.695 ns
-shift  1              1            free                40 ns
+shift  1              free         free                40 ns
 mbist  0              0            1                   8.695 ns
 =====  =============  ===========  ==================  ========
 
@@ -221,6 +221,12 @@ pins are timed at 115 MHz. The SRAM Liberty has no arcs on BIST_EN and times
 DOUT only from the functional clock pin. For that reason each SRAM wrapper
 drives CLK and BIST_CLK from one net, and the BIST_EN changes are made safe
 by idle cycles (section 12).
+
+Shift mode leaves ``scan_en`` free, so that it times both the shift cycles
+and the capture cycle in which ``scan_en`` is low and every register, of
+whatever functional domain, is clocked from ``core_clk``. A capture cycle
+exercises the paths between the functional domains as single-clock paths,
+and their hold between the clock trees is checked there at both corners.
 
 In ``test_mode`` the clock multiplexers (``clock_mux``) clock every mclk,
 tdm_bclk and spi_sclk register from ``core_clk``, the reset synchronizers
@@ -233,23 +239,25 @@ pass ``rst_n`` straight through, and the SPI shift logic is reset by
 3.1 What each reset clears
 --------------------------
 
-``rst_n`` resets the whole chip. It is asserted asynchronously in every
-domain and released through a ``reset_sync`` in the core, MCLK and BCLK
-domains (``rst_core_n``, ``rst_mclk_n``, ``rst_bclk_n``). The SPI shift logic
-is reset while ``rst_n`` is low or ``spi_csn`` is high and is released
-asynchronously, which is safe because SCLK is idle while ``spi_csn`` is high.
-The soft resets are bits of CTRL. Each one clears the datapath of one domain
-alone, as listed below.
+``rst_n`` resets the whole chip. It is asserted asynchronously in every domain
+and released through a ``reset_sync`` in the core, MCLK and BCLK domains
+(``rst_core_n``, ``rst_mclk_n``, ``rst_bclk_n``). The SPI logic is reset by
+``spi_rst_n``. It falls with ``rst_n``, and when ``rst_n`` interrupts a
+transaction it stays low until ``spi_csn`` rises, so the rest of that
+transaction is ignored. The SPI shift logic is also reset while ``spi_csn`` is
+high. Both resets are released asynchronously while SCLK is idle, as derived
+in section 3.2. The soft resets are bits of CTRL. Each one clears the datapath
+of one domain alone, as listed below.
 
-================  ========  ==================================================  ===================================================================
+================  ========  ==================================================  ===================================================================================================
 Reset             Domain    Clears                                              Keeps
-================  ========  ==================================================  ===================================================================
+================  ========  ==================================================  ===================================================================================================
 ``rst_n``         all       every register, MBIST results included              SRAM contents
 ``spi_csn`` high  spi_sclk  bit position, shift register, MISO                  held request and its toggle
 ``tdm_srst``      tdm_bclk  frame position (bit counter, fsync history)         held samples, frame index, frame toggle
-``core_srst``     core_clk  ``frame_ctrl``, engine frame path, lanes            ``hist_writer``, registers, coefficient access, MBIST, held results
+``core_srst``     core_clk  ``frame_ctrl``, engine frame path, lanes            ``hist_writer`` and its count in ``frame_ctrl``, registers, coefficient access, MBIST, held results
 ``mclk_srst``     mclk      tracker, frame timer, halfbands, CIC, shapers, DWA  request word and toggle, result synchronizer and reference
-================  ========  ==================================================  ===================================================================
+================  ========  ==================================================  ===================================================================================================
 
 A soft reset never clears a crossing toggle, its receiving synchronizer and
 reference flop, a held word or the TDM frame index, which only ``rst_n``
@@ -278,8 +286,9 @@ Each reset must last for three edges of every clock it clears and for every
 handshake it interrupts. Three edges cover the two synchronizer stages and
 the clearing edge of a soft reset, and they flush an SRAM access in flight
 (request, macro, capture) under ``rst_n``. The slowest clock is BCLK at
-32 kHz x 128 = 4.096 MHz (244.14 ns). SCLK needs no edges because the SPI
-reset acts without a clock. The figures are listed below.
+32 kHz x 128 = 4.096 MHz (244.14 ns). SCLK needs no edges, because the SPI
+reset is asserted without a clock and released by core_clk. The figures are
+listed below.
 
 =============  ========================  =========================================================  ========
 Reset          Three edges               Handshake it interrupts                                    Minimum
@@ -294,12 +303,38 @@ The request handshake under ``mclk_srst`` lasts one core cycle to the first
 synchronizer stage, at most 160 core cycles of frame latency and three MCLK
 edges to take the result toggle, so its result returns while the reset is
 still held. The same length covers the 16 MCLK cycles that the halfband 1
-history needs to fill with zeros. ``rst_n`` must rise while ``spi_csn`` is
-high, because the SPI shift logic is released asynchronously and an SPI
-transaction that it interrupted is lost. Two CTRL writes are at least 32
-SCLK periods apart (3.2 us at 10 MHz), so a soft reset that one write sets
-and the next clears always meets its minimum. ``tdm_srst`` acts only while
-BCLK runs.
+history needs to fill with zeros. Two CTRL writes are at least 32 SCLK
+periods apart (3.2 us at 10 MHz), so a soft reset that one write sets and the
+next clears always meets its minimum. ``tdm_srst`` acts only while BCLK runs.
+
+``spi_rst_n`` is high while ``rst_n`` is high, unless ``spi_csn`` is low and
+the flag ``spi_hold_q`` is set. The flag is a core_clk flop with no reset.
+While ``rst_core_n`` is low it is set when a ``sync_cell`` shows ``spi_csn``
+low and cleared when it shows ``spi_csn`` high. Afterwards it can only clear,
+which it does once the synchronizer shows ``spi_csn`` high. Its last sample in
+reset is taken at the last core_clk edge before ``rst_n`` rises. A transaction
+is therefore received after ``rst_n`` if ``spi_csn`` is high for one core_clk
+period before the rise, and ``spi_csn`` may fall at once after it. A
+transaction that is in progress at the rise is ignored up to the next
+``spi_csn`` rise. A ``spi_csn`` fall within one core_clk period before the
+rise leads to either outcome, and in both the SPI logic leaves reset while
+SCLK is idle. The intervals that bound the release are listed below.
+
+==================================================  ===============================  =======
+Interval                                            Derivation                       Limit
+==================================================  ===============================  =======
+``spi_csn`` high before ``rst_n`` rises             one core_clk sample              8.7 ns
+``spi_csn`` rise to ``spi_hold_q`` clear            3 x 8.695 ns                     26.1 ns
+``spi_csn`` fall to the latest ``spi_rst_n`` rise   2 x 8.695 ns + 8.695 ns path     26.1 ns
+``spi_csn`` fall to the first SCLK edge             interface timing (minimum)       50 ns
+``spi_csn`` high time                               interface timing (minimum)       100 ns
+==================================================  ===============================  =======
+
+The flag clears within the minimum ``spi_csn`` high time, so the transaction
+that follows is received whole. A flag that clears after ``spi_csn`` fell saw
+``spi_csn`` high two core_clk edges earlier, and the core_clk to spi_sclk
+bound adds one period, so ``spi_rst_n`` rises at least 23.9 ns before the
+first SCLK edge. In ``test_mode`` ``spi_rst_n`` is ``rst_n``.
 
 3.3 Ports during reset
 ----------------------
@@ -307,16 +342,16 @@ BCLK runs.
 No port accepts a transfer while the logic behind it is in reset. The
 behaviour of each port is listed below.
 
-===============  =================================  ========================================================
-Port             Held by                            Behaviour
-===============  =================================  ========================================================
-TDM input        ``rst_n``, ``tdm_srst``            no frame is received
-SPI              ``rst_n``                          no transaction is received
-COEF_DATA        ``rst_n``, ``rs_en`` = 1, a march  access dropped, a read returns 0, COEF_ADDR is unchanged
-Frame requests   ``rst_n``, ``core_srst``           not answered, the MCLK side counts an underrun
-Frame results    ``rst_n``, ``mclk_srst``           not taken
-Element outputs  ``rst_n``, ``mclk_srst``           all 0
-===============  =================================  ========================================================
+===============  ==========================================  ========================================================
+Port             Held by                                     Behaviour
+===============  ==========================================  ========================================================
+TDM input        ``rst_n``, ``tdm_srst``                     no frame is received
+SPI              ``rst_n``, then until ``spi_csn`` is high   no transaction is received, the rest of a cut one is ignored
+COEF_DATA        ``rst_n``, ``rs_en`` = 1, a march           access dropped, a read returns 0, COEF_ADDR is unchanged
+Frame requests   ``rst_n``, ``core_srst``                    not answered, the MCLK side counts an underrun
+Frame results    ``rst_n``, ``mclk_srst``                    not taken
+Element outputs  ``rst_n``, ``mclk_srst``                    all 0
+===============  ==========================================  ========================================================
 
 Registers are reset by ``rst_n`` only and accept SPI accesses during every
 soft reset. The coefficient access path is reset by ``rst_n`` only, so
@@ -326,9 +361,10 @@ coefficients are loaded while ``core_srst`` = 1 and ``rs_en`` = 0.
 ========================
 
 Every crossing uses one of the schemes below. Synchronizers are two flops
-behind the ``sync_cell`` wrapper, with reset 0. Every path between two clocks
-is bounded by the shorter of their periods, so a held word settles before the
-synchronizer releases its toggle.
+behind the ``sync_cell`` wrapper, with reset 0. The ``spi_csn`` synchronizer
+of ``spi_hold_q`` is the exception and has no reset (section 3.2). Every path
+between two clocks is bounded by the shorter of their periods, so a held word
+settles before the synchronizer releases its toggle.
 
 ========  ========  ==============================================  ==================================================
 From      To        Data                                            Scheme
@@ -347,6 +383,8 @@ pad       core_clk  ``rst_n``                                       asynchronous
 pad       mclk      ``rst_n``                                       asynchronous assert, synchronized release
 pad       tdm_bclk  ``rst_n``                                       asynchronous assert, synchronized release
 pad       spi_sclk  ``rst_n`` or ``spi_csn`` high                   asynchronous assert and release while SCLK is idle
+pad       core_clk  ``spi_csn``, for ``spi_hold_q``                 level, ``sync_cell`` with no reset
+core_clk  spi_sclk  ``spi_hold_q``, in ``spi_rst_n``                changes only while SCLK is idle
 ========  ========  ==============================================  ==================================================
 
 The underrun count crosses into the core in the ``underrun_prev`` bit of the
@@ -443,12 +481,25 @@ tap, and ``hist_writer`` writes only in the idle part of the frame.
 (last written index - i) mod 256 must lie between 8 and 120. The 128 taps
 then read addresses from i - 127 to i, which are at least seven addresses
 away from the next write address, so a port A write and a port B read never
-meet on one address. A request outside the window gives zero results with
+meet on one address.
+
+Every tap must also read a frame written since ``rst_n``, because the SRAMs
+keep their words through ``rst_n`` and hold undefined ones after power-up.
+With d frames written since ``rst_n``, a request therefore also needs
+lag + 128 <= d, and one at the lag of 64 is first accepted once 192 frames
+have been written. ``frame_ctrl`` counts the writes itself, from the changes
+of the write index, up to 248, which covers every lag of the window. Only
+``rst_n`` clears the count. ``core_srst`` leaves it, as it leaves the
+history, and a march does not restart it, because the march leaves every
+word at zero and the frames it holds back are then read as silence.
+
+A request that fails either condition gives zero results with
 ``window_error`` = 1, is counted in WINDOW_ERRORS and raises the interrupt
 flag, and the MCLK side mutes that frame and makes the tracker reacquire.
-This happens on start-up races, on rate steps that outrun the loop, after a
-TDM soft reset and for results computed before a reacquisition jump. A
-stopped BCLK does not reach the check, because the tracker times out first
+This happens after ``rst_n`` until the history holds lag + 128 frames, on
+start-up races, on rate steps that outrun the loop, after a TDM soft reset
+and for results computed before a reacquisition jump. A stopped BCLK does
+not reach the check in either mode, because the tracker times out first
 (section 6) and raises no requests until it has reacquired.
 
 6 Ratio tracker
@@ -486,7 +537,12 @@ cycles and frames from one event to the first event at least 32,768 cycles
 later, presets the rate to floor(frames x 2\ :sup:`30` / cycles), and at the
 next event sets the position to (index - 64) << 30 and runs the loop again.
 The reference model locks in 1.7 ms at 192 kHz, 2.7 ms at 48 kHz, 2.8 ms at
-44.1 kHz and 3.4 ms at 32 kHz, with a lag of 64 to 65 samples.
+44.1 kHz and 3.4 ms at 32 kHz, with a lag of 64 to 65 samples. These times
+hold when the history already has 192 frames (section 5.3). After ``rst_n``
+a measurement of 32,768 cycles spans fewer frames below 144 kHz, so the
+first alignments end in a window error and a new measurement until the
+history is deep enough. The top-level bench then locks 5.5 ms after the
+input starts at 48 kHz.
 
 With the lag at 64, the 128 taps use input samples 64 to 191 behind the
 newest, so the resampler delays the signal by about 128 input samples. After
@@ -498,8 +554,12 @@ event after ``mclk_srst`` ends, the position is set to (index - 64) << 30
 and ``lock`` is set. The position then advances by RATIO at every tick, so
 request n holds bits 31:6 of ((index - 64) << 24) + n x RATIO (mod 2\
 :sup:`32`). A window error realigns the position in the same way at the next
-event. RATIO, LOOP and ``fixed_ratio`` are changed only while ``mclk_srst``
-= 1.
+event. No frame event for 2,047 MCLK cycles also drops ``lock`` and stops the
+requests until the next event realigns the position. Without this timeout
+the position would run on over a stopped BCLK while ``rs_en`` = 0 or
+``core_srst`` = 1, when no window error can stop it, and after about 400
+requests at RATIO 0.5 it would wrap back into the window over old history.
+RATIO, LOOP and ``fixed_ratio`` are changed only while ``mclk_srst`` = 1.
 
 7 Frame latency and throughput
 ==============================
@@ -647,11 +707,14 @@ MCLK period against the 18 ns output budget.
 
 The SRAM inputs need 0.82 to 0.97 ns of hold at the slow corner and about
 0.4 ns at the fast corner, against about 0.3 ns from clock to output of the
-registers that drive them. Each SRAM and its capture flops therefore share a
-clock branch about 0.7 ns later than the registers that drive the SRAM
-inputs, which saves several hundred hold buffers at the pin edges. The stage
-after the capture flops gives up that time, and it has about 6 ns to spare.
-The SRAM read itself gains it.
+registers that drive them. The SRAM clock pins are therefore clocked earlier
+than those registers, by a shallow tree of their own, so that the data stay
+at the pins for the hold time after the SRAM's edge without delay cells at
+the pin edges. The paths into the SRAM give up that time (the address and
+data paths have several nanoseconds to spare), and the read path into the
+capture flops, which stay on the register tree, gains it. A later SRAM clock
+would work the other way: in a trial it left 1.77 ns of hold to repair at
+the SRAM data pins.
 
 10 Power grid
 =============

@@ -17,6 +17,7 @@ RESULT_SHIFT  = 19
 PRODUCT_SHIFT = 10
 LAG_MIN       = 8
 LAG_MAX       = 120
+DEPTH_FULL    = LAG_MAX + 128
 
 
 # ----------------------------------------------------------------------------
@@ -114,17 +115,18 @@ def resample(history, index, phase, fraction, image, edge_slope):
     return round_result(accumulate(history, index, phase, fraction, image, edge_slope))
 
 
-def window_ok(last_written_index, index, history_valid=True):
+def window_ok(last_written_index, index, history_valid=True, frames_written=DEPTH_FULL):
+    """Lag within its bounds, and every tap on a frame written since rst_n."""
     lag = (last_written_index - index) % HISTORY
-    return history_valid and LAG_MIN <= lag <= LAG_MAX
+    return history_valid and LAG_MIN <= lag <= LAG_MAX and lag + TAPS <= frames_written
 
 
 def frame(histories, last_written_index, history_valid, index, phase, fraction,
-          image, edge_slope, enabled=True):
+          image, edge_slope, enabled=True, frames_written=DEPTH_FULL):
     """Results of one request for every channel: (samples, window_error)."""
     if not enabled:
         return [0] * len(histories), 0
-    if not window_ok(last_written_index, index, history_valid):
+    if not window_ok(last_written_index, index, history_valid, frames_written):
         return [0] * len(histories), 1
     return [resample(h, index, phase, fraction, image, edge_slope) for h in histories], 0
 

@@ -80,7 +80,7 @@ class Tracker:
         seen = (self.position >> 12) & ((1 << 26) - 1), self.valid, self.lock
         delayed = self.event_delayed
         target = wrap(((self.index - POSITION_LAG) % 256) << POSITION_SHIFT, POSITION_BITS)
-        timeout = self.gap == GAP_LIMIT and not self.fixed
+        timeout = self.gap == GAP_LIMIT
 
         # position advance and proportional term
         advance = (self.running or (tick and self.valid)) if self.fixed else True
@@ -153,7 +153,7 @@ class Tracker:
         elif self.state == self.FIXED:
             if tick and self.valid:
                 self.running = True
-            if reacquire:
+            if reacquire or timeout:
                 self.valid = self.lock = self.running = False
                 state = self.START
 

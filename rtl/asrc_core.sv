@@ -95,6 +95,29 @@ module asrc_core #(
     .rst_sync_n (rst_bclk_n)
   );
 
+  // After rst_n the SPI logic stays in reset until spi_csn rises, so the
+  // rest of a transaction that rst_n cut is ignored. spi_hold_q copies a low
+  // spi_csn while the core is in reset and clears once spi_csn is seen high.
+  // It acts only while spi_csn is low, so its release always falls while
+  // SCLK is idle. The flag and its synchronizer have no reset because they
+  // must follow spi_csn during rst_n.
+  logic spi_csn_sync;
+  logic spi_hold_q;
+  logic spi_rst_n;
+
+  sync_cell u_spi_csn_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (spi_csn),
+    .q     (spi_csn_sync)
+  );
+
+  always_ff @(posedge core_clk) begin
+    spi_hold_q <= !spi_csn_sync && (spi_hold_q || !rst_core_n);
+  end
+
+  assign spi_rst_n = test_mode ? rst_n : (rst_n && (spi_csn || !spi_hold_q));
+
   // ==========================================================================
   // Scan
   // ==========================================================================
@@ -134,7 +157,7 @@ module asrc_core #(
 
   spi_slave u_spi (
     .sclk            (clk_sclk),
-    .rst_n           (rst_n),
+    .rst_n           (spi_rst_n),
     .test_mode       (test_mode),
     .csn             (spi_csn),
     .mosi            (spi_mosi),

@@ -41,9 +41,11 @@ module frame_ctrl #(
 
   localparam int       TAP_STEP  = LANES / 4;
   localparam bit [6:0] LAST_TAP  = 7'(128 - TAP_STEP);
-  localparam bit [7:0] LAG_MIN   = 8'd8;
-  localparam bit [7:0] LAG_MAX   = 8'd120;
-  localparam int       DELAY     = 3;
+  localparam bit [7:0] LAG_MIN    = 8'd8;
+  localparam bit [7:0] LAG_MAX    = 8'd120;
+  localparam bit [7:0] DEPTH_FULL = LAG_MAX + 8'd128;
+  localparam bit [7:0] DEPTH_MIN  = LAG_MIN + 8'd128;
+  localparam int       DELAY      = 3;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -59,7 +61,15 @@ module frame_ctrl #(
   logic        request_pending;
   logic [26:0] request_q;
   logic [7:0]  lag;
+  logic [7:0]  depth_lag;
   logic        window_ok;
+  logic        history_write;
+  logic [7:0]  written_index_q;
+  logic        written_q;
+  logic [7:0]  missing_q;
+  logic [7:0]  missing_next;
+  logic [7:0]  depth_reference_q;
+  logic        history_deep_q;
   logic        result_write;
   logic [15:0] latency_count_q;
   logic [15:0] latency_value;
@@ -111,11 +121,53 @@ module frame_ctrl #(
   assign last_position  = request_q[25:0];
 
   // --------------------------------------------------------------------------
+  // History depth
+  // --------------------------------------------------------------------------
+
+  // Every write moves the write index, so a change of it counts one frame.
+  // The count sees rst_n only, because the history is kept through the soft
+  // reset. missing_q is the number of frames the history lacks to hold
+  // DEPTH_FULL, which covers every lag of the window.
+  assign history_write = history_valid && (!written_q || last_written_index != written_index_q);
+
+  always_comb begin
+    missing_next = missing_q;
+    if (missing_q != '0) begin
+      missing_next = missing_q - 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_q         <= 1'b0;
+      written_index_q   <= '0;
+      missing_q         <= DEPTH_FULL;
+      depth_reference_q <= '0;
+      history_deep_q    <= 1'b0;
+    end else begin
+      written_q       <= history_valid;
+      written_index_q <= last_written_index;
+      if (history_write) begin
+        missing_q         <= missing_next;
+        depth_reference_q <= last_written_index + missing_next;
+        history_deep_q    <= missing_next <= DEPTH_FULL - DEPTH_MIN;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Window check
   // --------------------------------------------------------------------------
 
+  // The taps must lie in the written history, lag + 128 <= depth. This is
+  // checked as a second lag from the write index moved ahead by the missing
+  // frames, against the same bound, so both subtractions run in parallel and
+  // every bound is a constant. While the history fills the reference stays
+  // put, so it is exact even in the cycle of a write. Once it is full the
+  // reference trails a write by one cycle, where the bound on lag decides.
   assign lag       = last_written_index - request_q[25:18];
-  assign window_ok = history_valid && lag >= LAG_MIN && lag <= LAG_MAX;
+  assign depth_lag = depth_reference_q - request_q[25:18];
+  assign window_ok = history_deep_q && lag >= LAG_MIN && lag <= LAG_MAX && depth_lag <= LAG_MAX;
 
   // --------------------------------------------------------------------------
   // Frame sequencer

@@ -169,7 +169,7 @@ module ratio_tracker (
     end
   end
 
-  assign timeout       = (gap_q == '1) && !fixed_ratio;
+  assign timeout       = gap_q == '1;
   assign dividend_high = COUNT_BITS'({measure_frames_q + 1'b1, 6'd0});
 
   // ==========================================================================
@@ -328,7 +328,10 @@ module ratio_tracker (
           if (frame_tick && valid_q) begin
             running_q <= 1'b1;
           end
-          if (reacquire) begin
+          // A stopped BCLK ends the requests here as in tracking, because
+          // with rs_en = 0 or core_srst no window error would stop the
+          // position before it wraps back into the window.
+          if (reacquire || timeout) begin
             valid_q   <= 1'b0;
             lock_q    <= 1'b0;
             running_q <= 1'b0;

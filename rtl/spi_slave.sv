@@ -23,7 +23,9 @@ module spi_slave (
 
   // The shift logic is released asynchronously by the falling edge of csn.
   // This is safe because sclk is idle while csn is high, and the recovery
-  // from csn to the first sclk edge is timed.
+  // from csn to the first sclk edge is timed. rst_n is the SPI reset of the
+  // core, which after a chip reset rises only once csn has been high, so it
+  // is released while sclk is idle as well.
   logic shift_rst_n;
 
   assign shift_rst_n = test_mode ? rst_n : (rst_n && !csn);

@@ -125,7 +125,12 @@ reason = "in test mode every reset comes straight from the pin"
 [[crossing]]
 scheme = "other"
 from   = ["spi_csn"]
-reason = "chip select resets the SPI shift logic and enables MISO while SCLK is idle"
+reason = "chip select resets the SPI shift logic and enables MISO while SCLK is idle, and clears the SPI reset hold through a sync_cell"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.spi_hold_q"]
+reason = "the SPI reset hold after rst_n changes only while spi_csn is high or while the SPI logic is held in reset, so SCLK is idle"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -327,6 +327,7 @@ module asrc_tb;
       "mirror":     test_mirror();
       "dc":         test_dc();
       "handshake":  test_handshake();
+      "window":     test_window();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

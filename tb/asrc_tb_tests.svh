@@ -25,6 +25,10 @@ task automatic wait_for_frames(input int target);
   end
 endtask
 
+// A request is answered only once its taps lie in frames written since
+// rst_n, 192 of them at the lag of 64, so traffic starts after that many.
+localparam int HISTORY_FILL = 192;
+
 // Time at which the source completed its newest frame
 real last_frame_time;
 real previous_frame_time;
@@ -529,6 +533,69 @@ task automatic test_spi();
   reg_expect(ADDRESS_EDGE_SLOPE, 32'hABC, '1, "EDGE_SLOPE written right after rst_n");
   reg_expect(ADDRESS_RATIO, 32'h0080_0000, '1, "RATIO reset value");
   reg_expect(ADDRESS_MBIST_STATUS, 32'h0, '1, "MBIST_STATUS after rst_n");
+
+  spi_reset_in_transfer();
+endtask
+
+// rst_n falls delay ns after rising SCLK edge edge_count of a transaction
+// that starts now. It rises after the minimum length, or with on_edge set,
+// together with the first rising edge after the minimum.
+localparam real RESET_MINIMUM = 733.0;
+
+task automatic reset_in_frame(input int edge_count, input real delay, input bit on_edge, output real length);
+  real fall;
+
+  repeat (edge_count) @(posedge spi_sclk);
+  #(delay);
+  u_monitor.disarm();
+  rst_n = 1'b0;
+  fall = $realtime;
+  if (on_edge) begin
+    while ($realtime - fall < RESET_MINIMUM) begin
+      @(posedge spi_sclk);
+    end
+  end else begin
+    #(RESET_MINIMUM);
+  end
+  rst_n = 1'b1;
+  length = $realtime - fall;
+  ctrl_shadow = CTRL_TDM_SRST | CTRL_CORE_SRST | CTRL_MCLK_SRST;
+endtask
+
+// Each frame is a two-word COEF_DATA write that rst_n cuts. A bit counter
+// restarted by the release would take the remaining bits as a new command.
+// Released 42 ns before edge 33, edges 33 to 72 read as an MBIST start.
+// Released on edge 32, they read as an IRQ_ENABLE write if that edge counts
+// and as a COEF_ADDR write if it does not.
+task automatic spi_reset_in_transfer();
+  logic [71:0] frame;
+  real length;
+
+  // release between edges
+  frame = {1'b0, ADDRESS_COEF_DATA, 32'hC3A5_5A10, 32'h0000_0001};
+  fork
+    u_spi.shift_frame(128'(frame), 72);
+    reset_in_frame(25, 25.0, 1'b0, length);
+  join
+  note($sformatf("rst_n low for %0.1f ns inside a COEF_DATA write", length));
+  reg_write(ADDRESS_EDGE_SLOPE, 32'h5A3);
+  reg_expect(ADDRESS_EDGE_SLOPE, 32'h5A3, '1, "EDGE_SLOPE written after a transaction cut by rst_n");
+  reg_expect(ADDRESS_MBIST_STATUS, 32'h0, '1, "MBIST_STATUS after rst_n inside a transaction");
+  reg_expect(ADDRESS_STATUS, 32'h0, STATUS_MBIST_BUSY | STATUS_MBIST_DONE, "STATUS after rst_n inside a transaction");
+  reg_expect(ADDRESS_COEF_ADDR, 32'h0, '1, "COEF_ADDR after rst_n inside a transaction");
+
+  // release on an SCLK edge
+  frame = {1'b0, ADDRESS_COEF_DATA, 32'h5A5A_5008, 32'hFFFF_FFFF};
+  fork
+    u_spi.shift_frame(128'(frame), 72);
+    reset_in_frame(24, 60.0, 1'b1, length);
+  join
+  note($sformatf("rst_n low for %0.1f ns, released on an SCLK edge", length));
+  reg_write(ADDRESS_EDGE_SLOPE, 32'hA5C);
+  reg_expect(ADDRESS_EDGE_SLOPE, 32'hA5C, '1, "EDGE_SLOPE written after a release on an SCLK edge");
+  reg_expect(ADDRESS_IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after a release on an SCLK edge");
+  reg_expect(ADDRESS_COEF_ADDR, 32'h0, '1, "COEF_ADDR after a release on an SCLK edge");
+  reg_expect(ADDRESS_MBIST_STATUS, 32'h0, '1, "MBIST_STATUS after a release on an SCLK edge");
 endtask
 
 // ============================================================================
@@ -747,7 +814,7 @@ task automatic test_resets();
   real delay;
   int offset;
 
-  deadline_us = 7000.0;
+  deadline_us = 9000.0;
   if (!$value$plusargs("seed=%d", seed)) begin
     seed = 1;
   end
@@ -760,7 +827,10 @@ task automatic test_resets();
   u_source.use_zero();
   u_source.set_rate(RATE_192K);
   u_source.start();
-  wait_for_frames(100);
+
+  // One turn of the index beyond the fill keeps the positions of the
+  // episodes below near index 40.
+  wait_for_frames(100 + 256);
 
   // mclk_srst alone: the episode brackets
   traffic_start();
@@ -838,7 +908,7 @@ task automatic test_resets();
   reg_write(ADDRESS_RATIO, COUNTING_RATIO);
   ctrl_clear(CTRL_TDM_SRST | CTRL_CORE_SRST);
   ctrl_set(CTRL_FIXED | CTRL_RS_EN);
-  #(100.0 * 128.0 * 2.0 * u_source.half_period);
+  #(real'(HISTORY_FILL + 8) * 128.0 * 2.0 * u_source.half_period);
   frames_held = 0;
   underruns_held = 0;
   window_errors_held = 0;
@@ -894,6 +964,12 @@ task automatic frame_index_after_reset(output int offset);
   first_frame = u_source.frames_sent + 1;
   ctrl_write_at(landing, ctrl_shadow & ~(CTRL_TDM_SRST | CTRL_CORE_SRST));
   wait_for_frames(u_source.frames_sent + 3);
+
+  // history filled at 192 kHz, then 32 kHz again
+  u_source.set_rate(RATE_192K);
+  wait_for_frames(u_source.frames_sent + HISTORY_FILL + 8);
+  u_source.set_rate(32000.0);
+  wait_for_frames(u_source.frames_sent + 2);
   measure_frame_offset(offset);
   check(offset == first_frame % 256,
         $sformatf("frame %0d of the source has index 0 after rst_n, expected frame %0d", offset, first_frame));
@@ -1104,7 +1180,7 @@ task automatic test_handshake();
   u_source.use_zero();
   u_source.set_rate(RATE_192K);
   u_source.start();
-  wait_for_frames(80);
+  wait_for_frames(HISTORY_FILL + 8);
 
   sweep_core_release();
   reg_expect(ADDRESS_IRQ_FLAGS, IRQ_UNDERRUN, IRQ_UNDERRUN | IRQ_WINDOW_ERROR, "IRQ_FLAGS after the core_srst sweep");
@@ -1620,4 +1696,215 @@ task automatic window_errors_held_off(input int offset);
   reg_read(ADDRESS_WINDOW_ERRORS, errors_end);
   check(errors_end == errors_start && lock === 1'b1,
         $sformatf("%0d window errors after the realignment, lock %b", errors_end - errors_start, lock));
+endtask
+
+// ============================================================================
+// window
+// ============================================================================
+
+// The history SRAMs keep their words through rst_n, so a loud tone written
+// before it stands in for the random contents of a power-up. Zero input
+// after that must leave every element period at the idle levels 3 to 5.
+localparam real STALE_AMPLITUDE = 0.9;
+localparam real STOP_LENGTH     = 1700000.0;
+localparam real WRAP_DELAY      = 1150000.0;
+
+// Element periods from first on with any channel outside the idle levels
+function automatic int loud_periods(input int first);
+  int count;
+  bit loud;
+  count = 0;
+  for (int q = first; q < u_monitor.periods; q++) begin
+    loud = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      loud |= u_monitor.level(q, c) < 3 || u_monitor.level(q, c) > 5;
+    end
+    count += int'(loud);
+  end
+  return count;
+endfunction
+
+task automatic wait_for_lock_level(input logic level, input real timeout, output real waited);
+  real start;
+  start = $realtime;
+  while (lock !== level && $realtime - start < timeout) begin
+    #(10.0);
+  end
+  waited = $realtime - start;
+endtask
+
+// Fixed ratio 0.5 at 192 kHz, so the read position gains half a sample on
+// the frozen write index at every request. The tracker must stop the
+// requests one event timeout after the last frame, long before the lag can
+// wrap round the 256 words into the window again (about 400 requests).
+task automatic stop_with_resampler_on();
+  logic [31:0] errors_start;
+  logic [31:0] errors_end;
+  logic [31:0] flags;
+  logic [31:0] position_frozen;
+  logic [31:0] frames_frozen;
+  logic [31:0] position;
+  logic [31:0] frames;
+  real stop_time;
+  real waited;
+  real silence;
+  int first_period;
+  int loud;
+
+  reg_write(ADDRESS_IRQ_FLAGS, '1);
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_start);
+  u_source.stop();
+  stop_time = $realtime;
+  wait_for_lock_level(1'b0, 1000000.0, waited);
+  silence = ($realtime - last_frame_time) / MCLK_PERIOD;
+  note($sformatf("rs_en = 1: lock fell %0.1f MCLK cycles after the last frame", silence));
+  check(silence > real'(EVENT_TIMEOUT - 8) && silence < real'(EVENT_TIMEOUT + 16),
+        $sformatf("fixed ratio: lock fell %0.1f MCLK cycles after the last frame, timeout %0d", silence,
+                  EVENT_TIMEOUT));
+
+  #(20000.0);
+  first_period = u_monitor.periods;
+  reg_read(ADDRESS_LAST_POSITION, position_frozen);
+  reg_read(ADDRESS_FRAMES, frames_frozen);
+  #(stop_time + STOP_LENGTH - $realtime);
+  reg_read(ADDRESS_LAST_POSITION, position);
+  reg_read(ADDRESS_FRAMES, frames);
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_end);
+  reg_read(ADDRESS_IRQ_FLAGS, flags);
+  loud = loud_periods(first_period);
+  note($sformatf("rs_en = 1: %0.0f us stopped, %0d window errors, IRQ_FLAGS 0x%0h, %0d loud periods of %0d",
+                 STOP_LENGTH / 1000.0, errors_end - errors_start, flags, loud, u_monitor.periods - first_period));
+  check(position == position_frozen && frames == frames_frozen,
+        $sformatf("rs_en = 1: requests while BCLK is stopped, LAST_POSITION 0x%07h to 0x%07h, FRAMES %0d to %0d",
+                  position_frozen, position, frames_frozen, frames));
+  check(errors_end == errors_start, $sformatf("rs_en = 1: %0d window errors while BCLK was stopped",
+                                              errors_end - errors_start));
+  check((flags & (IRQ_WINDOW_ERROR | IRQ_LOCK_LOST)) == IRQ_LOCK_LOST,
+        $sformatf("rs_en = 1: IRQ_FLAGS 0x%0h while BCLK was stopped, lock_lost alone expected", flags));
+  check(loud == 0, $sformatf("rs_en = 1: %0d element periods off idle while BCLK was stopped", loud));
+  check(mute === 1'b1 && lock === 1'b0, $sformatf("rs_en = 1: mute %b, lock %b while BCLK is stopped", mute, lock));
+endtask
+
+// With rs_en = 0 no request can give a window error, so only the tracker
+// can stop the position. rs_en is set again once the old position would
+// have wrapped back into the window, where the history still holds the tone.
+task automatic stop_with_resampler_off();
+  logic [31:0] errors_start;
+  logic [31:0] errors_end;
+  logic [31:0] frames_start;
+  logic [31:0] frames;
+  logic [31:0] flags;
+  real stop_time;
+  int first_period;
+  int loud;
+
+  ctrl_clear(CTRL_RS_EN);
+  #(20.0 * FRAME_PERIOD);
+  reg_write(ADDRESS_IRQ_FLAGS, '1);
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_start);
+  u_source.stop();
+  stop_time = $realtime;
+  #(stop_time + WRAP_DELAY - $realtime);
+  reg_read(ADDRESS_FRAMES, frames_start);
+  first_period = u_monitor.periods;
+  ctrl_set(CTRL_RS_EN);
+  #(400000.0);
+  reg_read(ADDRESS_FRAMES, frames);
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_end);
+  reg_read(ADDRESS_IRQ_FLAGS, flags);
+  loud = loud_periods(first_period);
+  note($sformatf("rs_en set %0.0f us after the stop: %0d frames, %0d window errors, IRQ_FLAGS 0x%0h, %0d loud periods",
+                 WRAP_DELAY / 1000.0, frames - frames_start, errors_end - errors_start, flags, loud));
+  check(loud == 0, $sformatf("rs_en set while BCLK is stopped: %0d element periods off idle", loud));
+  check(frames == frames_start, $sformatf("rs_en set while BCLK is stopped: %0d frames computed",
+                                          frames - frames_start));
+  check(errors_end == errors_start, $sformatf("rs_en set while BCLK is stopped: %0d window errors",
+                                              errors_end - errors_start));
+  check((flags & (IRQ_WINDOW_ERROR | IRQ_LOCK_LOST)) == IRQ_LOCK_LOST,
+        $sformatf("rs_en set while BCLK is stopped: IRQ_FLAGS 0x%0h, lock_lost alone expected", flags));
+  check(mute === 1'b1 && lock === 1'b0, $sformatf("rs_en set while BCLK is stopped: mute %b, lock %b", mute, lock));
+endtask
+
+task automatic restart_input(input string what);
+  logic [31:0] errors_start;
+  logic [31:0] errors_end;
+  real waited;
+
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_start);
+  u_source.start();
+  wait_for_lock_level(1'b1, 100000.0, waited);
+  check(lock === 1'b1, $sformatf("%s: no lock within 100 us of the restart", what));
+  #(30.0 * FRAME_PERIOD);
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_end);
+  check(errors_end == errors_start && mute === 1'b0 && lock === 1'b1,
+        $sformatf("%s: %0d window errors, mute %b, lock %b after the restart", what, errors_end - errors_start,
+                  mute, lock));
+endtask
+
+// Requests whose taps reach words not written since rst_n are window errors,
+// so the stale tone never reaches the elements. Once the history holds
+// HISTORY_FILL frames the errors stop and the tracker stays aligned.
+task automatic stale_history_after_reset();
+  logic [31:0] errors_filled;
+  logic [31:0] errors_end;
+  logic [31:0] flags;
+  int release_frame;
+  int first_period;
+  int loud;
+
+  chip_reset(1000.0);
+  u_source.use_zero();
+  reg_write(ADDRESS_RATIO, 32'h0080_0000);
+  reg_write(ADDRESS_EDGE_SLOPE, 32'(edge_slope_word[0]));
+  reg_write(ADDRESS_IRQ_ENABLE, IRQ_WINDOW_ERROR);
+  ctrl_clear(CTRL_TDM_SRST | CTRL_CORE_SRST);
+  ctrl_set(CTRL_FIXED | CTRL_RS_EN);
+  release_frame = u_source.frames_sent + 8;
+  wait_for_frames(release_frame);
+  u_monitor.arm();
+  ctrl_clear(CTRL_MCLK_SRST);
+  first_period = u_monitor.periods;
+
+  wait_for_frames(release_frame + HISTORY_FILL + 8);
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_filled);
+  reg_read(ADDRESS_IRQ_FLAGS, flags);
+  #(100000.0);
+  reg_read(ADDRESS_WINDOW_ERRORS, errors_end);
+  loud = loud_periods(first_period);
+  note($sformatf("stale history: %0d window errors while it filled, %0d after, %0d loud periods of %0d",
+                 errors_filled, errors_end - errors_filled, loud, u_monitor.periods - first_period));
+  check(loud == 0, $sformatf("stale history: %0d element periods off idle on zero input", loud));
+  check(errors_filled > 0 && (flags & IRQ_WINDOW_ERROR) != 0,
+        $sformatf("stale history: WINDOW_ERRORS %0d, IRQ_FLAGS 0x%0h before the history filled", errors_filled,
+                  flags));
+  check(errors_end == errors_filled && lock === 1'b1 && mute === 1'b0,
+        $sformatf("stale history: %0d window errors after the history filled, lock %b, mute %b",
+                  errors_end - errors_filled, lock, mute));
+endtask
+
+task automatic test_window();
+  deadline_us = 12000.0;
+  chip_reset(1000.0);
+  u_spi.set_period(20.0);
+  read_info("tests/cases/bench_fixed_coef_info.hex");
+  coef_load_subset("tests/cases/bench_fixed_coef.hex", int'(info_words[0]));
+  u_spi.set_period(SCLK_PERIOD);
+  reg_write(ADDRESS_RATIO, 32'h0080_0000);
+  reg_write(ADDRESS_IRQ_ENABLE, IRQ_WINDOW_ERROR | IRQ_LOCK_LOST);
+  ctrl_clear(CTRL_TDM_SRST | CTRL_CORE_SRST);
+  ctrl_set(CTRL_FIXED | CTRL_RS_EN);
+  u_source.use_tone(STALE_AMPLITUDE, TONE_FREQUENCY);
+  u_source.set_rate(RATE_192K);
+  u_source.start();
+  wait_for_frames(HISTORY_FILL + 16);
+  u_monitor.arm();
+  ctrl_clear(CTRL_MCLK_SRST);
+  #(30.0 * FRAME_PERIOD);
+  check(lock === 1'b1 && mute === 1'b0, $sformatf("tone at a fixed ratio: lock %b, mute %b", lock, mute));
+
+  stop_with_resampler_on();
+  restart_input("after the stop with rs_en = 1");
+  stop_with_resampler_off();
+  restart_input("after the stop with rs_en = 0");
+  stale_history_after_reset();
 endtask

@@ -150,4 +150,14 @@ module spi_master (
     deselect();
   endtask
 
+  // Shifts frame[bit_count - 1] first and frame[0] last in one transaction.
+  task automatic shift_frame(input logic [127:0] frame, input int bit_count);
+    logic in_bit;
+    select();
+    for (int i = bit_count - 1; i >= 0; i--) begin
+      shift_bit(frame[i], in_bit);
+    end
+    deselect();
+  endtask
+
 endmodule

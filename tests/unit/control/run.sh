@@ -40,4 +40,13 @@ run_bench tb_tdm_rx tests/unit/control/tb_tdm_rx.sv \
 run_bench tb_spi_regs tests/unit/control/tb_spi_regs.sv \
   rtl/spi_slave.sv rtl/reg_bank.sv rtl/sync_cell.sv rtl/reset_sync.sv
 
+python3 tests/unit/control/gen_window.py || failed=1
+for lanes in 4 8; do
+  run_bench tb_history_window tests/unit/control/tb_history_window.sv \
+    rtl/hist_writer.sv rtl/frame_ctrl.sv rtl/sync_cell.sv -GLANES=$lanes
+done
+
+run_bench tb_tracker_stop tests/unit/control/tb_tracker_stop.sv \
+  rtl/ratio_tracker.sv rtl/sync_cell.sv
+
 exit $failed
