@@ -62,6 +62,7 @@ export POST_FLOORPLAN_TCL      = $(PROJECT_ROOT)/flow/floorplan.tcl
 export MAKE_TRACKS             = $(PROJECT_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL           = $(PROJECT_ROOT)/flow/fastroute.tcl
 export PDN_TCL                 = $(PROJECT_ROOT)/flow/pdn.tcl
+export TAPCELL_TCL             = $(PROJECT_ROOT)/flow/rows.tcl
 export REMOVE_ABC_BUFFERS      = 1
 export DONT_BUFFER_PORTS       = 1
 
@@ -83,8 +84,10 @@ export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 100
 
-# Repair runs in the hook, after the SDC is read again on the built tree and
-# the SRAM branches are delayed.
+# Repair runs in the hook, after the SDC is read again on the built tree.
+# The tree builder gives the SRAM clock pins a shallow tree of their own,
+# about 1 ns ahead of the registers that drive the SRAM inputs, which is the
+# direction that covers the macros' input hold.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 
@@ -98,10 +101,9 @@ export SETUP_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Plain fill cells only, placed ahead of detailed routing. Decap cells break
-# the kit's Metal1 spacing rule.
-export FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/pre_detail_route.tcl
+# Plain fill cells only, placed after routing so that antenna repair still
+# finds room for its diodes. Decap cells break the kit's Metal1 spacing rule.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
