@@ -54,11 +54,13 @@ B1       medium    Two 784.48 um macros, a 130 um channel and    Rows 1 and 4 pl
                    about 1,698 um.                               them. The 130 um channel stays in rows 2 and  inside the core and the channel
                                                                  3.                                            widths.
 
-B2       medium    The SRAM input hold is 0.82 to 0.97 ns at     Each SRAM and its capture flops share a       Post-CTS hold report on the SRAM
-                   the slow corner and about 0.4 ns at the fast  clock branch about 0.7 ns later than the      input pins at both corners, with
-                   one, against about 0.3 ns of clock to         registers that drive the SRAM inputs, and     the hold buffer count in runs/.
-                   output, which would need 440 to 880 delay     the stage after the capture gives up that
-                   cells at the pin edges.                       time.
+B2       medium    The SRAM input hold is 0.82 to 0.97 ns at     The SRAM clock pins are clocked ahead of the  Post-CTS hold report on the SRAM
+                   the slow corner and about 0.4 ns at the fast  registers that drive the SRAM inputs, on the  input pins at both corners, with
+                   one, against about 0.3 ns of clock to         tree builder's shallow SRAM tree. The plan    the SRAM and register arrivals
+                   output, which would need 440 to 880 delay     first put them 0.7 ns later, which is the     from scripts/clock_tree_report.tcl
+                   cells at the pin edges.                       wrong direction: a trial of that branch left  in runs/.
+                                                                 1.77 ns of hold to repair at the SRAM data
+                                                                 pins.
 
 B3       medium    Same fault as O4, found from the MISO         As O4.                                        As O4.
                    budget.
@@ -152,4 +154,41 @@ H4       high      Same fault as R1.                             As R1.         
 H5       medium    Same fault as L3. The SRAM Liberty also has   As L3, with CLK and BIST_CLK driven from one  As L3, and sign-off timing in
                    no arcs on BIST_EN and times DOUT only from   net in each wrapper.                          mbist mode at both corners.
                    the functional clock pin.
+=======  ========  ============================================  ============================================  ==================================
+
+2 Second review
+===============
+
+A second review of the plan worked four more cases through it. Each was
+tested on the design, and the table below gives the result.
+
+=======  ========  ============================================  ============================================  ==================================
+Finding  Severity  Failing case                                  Fix or reason                                 Covered by
+=======  ========  ============================================  ============================================  ==================================
+S1       high      After power-up the window check accepted      frame_ctrl counts the frames written since    +test=window starts from stale
+                   taps on history words that were never         rst_n, saturating at 248, and a request is a  history (3,830 loud periods before
+                   written, so random SRAM contents reached the  window error (zero output, mute,              the fix), and tests/unit/control/t
+                   DAC at up to full scale. The lag alone (64,   reacquisition) until lag + 128 is covered. A  b_history_window at 4 and 8 lanes.
+                   inside 8 to 120) did not show it.             core soft reset leaves no gap, because
+                                                                 history intake runs on, and a march leaves
+                                                                 zeros.
+
+S2       medium    A scan capture cycle clocks every register    Shift mode leaves scan_en free, so capture    Sign-off timing in shift mode at
+                   from core_clk through the test clock muxes,   cycles are timed at 25 MHz at both corners.   the slow and fast corners.
+                   so paths between the functional domains       The flow's view adds a 40 ns clock through
+                   become single-clock paths whose hold between  the test muxes after the tree, so that
+                   the trees no mode timed.                      capture hold is repaired with the rest.
+
+S3       high      rst_n of its minimum length inside an SPI     After rst_n the SPI logic stays in reset      +test=spi cuts a write with 733 ns
+                   transfer released the SPI logic mid-frame,    until spi_csn has been high, through the      of rst_n, released between and on
+                   so the remaining bits decoded as a new        flag spi_hold_q, which a sync_cell on         SCLK edges, and reads back (failed
+                   command, such as an MBIST start, also when    spi_csn clears.                               before the fix).
+                   released on an SCLK edge.
+
+S4       medium    With BCLK stopped the position kept moving    The tracker's 2,047-MCLK frame-event timeout  +test=window stops BCLK with rs_en
+                   and the 8-bit lag wrapped back into the       ends the requests in fixed-ratio mode too,    = 1 and 0 (2,395 loud periods
+                   window, replaying old history. In tracking    until new frames set the position.            before), and tests/unit/control/tb
+                   mode the frame-event timeout already stopped                                                _tracker_stop.
+                   it, but not in fixed-ratio mode with rs_en =
+                   0 or the core held.
 =======  ========  ============================================  ============================================  ==================================

@@ -301,6 +301,10 @@ module asrc_tb;
     checks = 0;
     elem_clock_errors = 0;
     deadline_us = 20000.0;
+    // rst_n falls after time 0, so every asynchronous reset sees an edge
+    // from a random start
+    rst_n = 1'b1;
+    #(2.0);
     rst_n = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -315,7 +319,7 @@ module asrc_tb;
     end
     load_image_files();
 
-    #(100.0);
+    #(98.0);
     case (test_name)
       "workload":   test_workload();
       "spi":        test_spi();

@@ -17,11 +17,16 @@ module spi_master (
   real csn_high_time = 100.0;
   int  misplaced_bits;
 
+  // A random start can leave the SPI resets low with no falling edge, which
+  // an event-driven flop never sees. A short low pulse on csn at power-up,
+  // with sclk idle, gives the shift logic's reset that edge.
   initial begin
     sclk = 1'b0;
-    csn = 1'b1;
+    csn = 1'b0;
     mosi = 1'b0;
     misplaced_bits = 0;
+    #(1.0);
+    csn = 1'b1;
   end
 
   task automatic set_period(input real period);
