@@ -101,6 +101,13 @@ modes     = ["shift"]
 input_ns  = [1.0, 12.0]
 output_ns = [0.0, 12.0]
 
+# scan_en changes between tester cycles in shift mode, where it is free so
+# that capture cycles are timed too
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [1.0, 12.0]
+
 # Board load on the output pads: the pads' own limits stop below 10 pF
 [[timing.macro_pin]]
 name   = ["u_pad_elem_out_*/pad", "u_pad_elem_clk/pad", "u_pad_spi_miso/pad", "u_pad_lock/pad", "u_pad_irq/pad", "u_pad_mute/pad"]
@@ -109,6 +116,13 @@ reason = "the output pads' Liberty limits lie below the 10 pF board load that th
 # ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi.*"]
+modes  = ["func", "mbist"]
+reason = "the SPI shift logic is reset and released asynchronously, and its release falls while spi_csn is high or the SPI reset hold keeps it, so SCLK is idle"
 
 [[crossing]]
 scheme = "reset"
@@ -138,6 +152,11 @@ from   = ["u_core.u_tdm.frame_toggle", "u_core.u_frame_timer.request_toggle", "u
 reason = "toggle or level crossings into a two-flop sync_cell"
 
 [[crossing]]
+scheme = "static"
+from   = ["u_core.u_regs.ratio*", "u_core.u_regs.loop_config*", "u_core.u_regs.ctrl_q[4]"]
+reason = "ratio, loop gains and fixed-ratio mode change only while the MCLK domain is in soft reset"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_regs.ctrl_q*"]
 reason = "soft resets and mute_force enter their domains through a sync_cell"
@@ -152,10 +171,6 @@ scheme = "other"
 from   = ["u_core.u_regs.spi_read_data*"]
 reason = "read data is held by the core at least seven SCLK periods before the SPI domain loads it on the sixteenth edge"
 
-[[crossing]]
-scheme = "static"
-from   = ["u_core.u_regs.ratio*", "u_core.u_regs.loop_config*", "u_core.u_regs.ctrl_q[4]"]
-reason = "ratio, loop gains and fixed-ratio mode change only while the MCLK domain is in soft reset"
 
 # ------------------------------------------------------------------------------
 # Power
