@@ -9,7 +9,8 @@ SIGNOFF  = signoff run $(CONFIG) -j $(THREADS)
 
 include flow/flow.mk
 
-.PHONY: test unit bench vectors early ci signoff picture
+.PHONY: test unit bench vectors early ci signoff picture gds handoff \
+        scan-shift reset-xcheck clock-trees grid-current floorplan-final density
 
 # ------------------------------------------------------------------------------
 # Tests
@@ -49,8 +50,65 @@ picture: place
 	$(PYTHON_EXE) scripts/layout_png.py $(FLOW_WORK)/placement_boxes.txt runs/layout_place.png
 
 # ------------------------------------------------------------------------------
-# Sign-off
+# GDS with seal ring and fill
 # ------------------------------------------------------------------------------
 
-signoff:
-	$(SIGNOFF)
+FINAL_GDS = $(FLOW_RESULTS)/6_final_filled.gds
+
+gds: finish
+	$(PYTHON_EXE) scripts/finish_gds.py $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS) \
+	  --work build/gds --threads 3 --no-check
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF = build/handoff
+
+handoff: gds
+	$(ORFS) generate_abstract
+	mkdir -p $(HANDOFF)
+	cp $(FINAL_GDS) $(HANDOFF)/asrc_chip.gds
+	cp $(FLOW_RESULTS)/asrc_chip.lef $(FLOW_RESULTS)/asrc_chip.lib $(HANDOFF)/
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/asrc_chip.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/asrc_chip.spef
+	cp constraints/asrc_chip.sdc $(HANDOFF)/asrc_chip.sdc
+
+# ------------------------------------------------------------------------------
+# Own checks beside sign-off
+# ------------------------------------------------------------------------------
+
+scan-shift:
+	$(PYTHON_EXE) scripts/scan_shift_sim.py $(FLOW_RESULTS)/6_final.odb
+
+reset-xcheck:
+	$(PYTHON_EXE) scripts/reset_xcheck.py
+
+clock-trees:
+	status=0; for corner in slow fast; do \
+	  DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=$$corner \
+	  OUT=$(FLOW_WORK)/clock_trees_$$corner.rst FLOW_HOME=$(FLOW_HOME) \
+	  openroad -threads 2 -exit -no_splash scripts/clock_tree_report.tcl || status=1; \
+	done; exit $$status
+
+grid-current:
+	$(PYTHON_EXE) scripts/grid_current_check.py build/signoff/asrc_chip
+
+density:
+	$(PYTHON_EXE) scripts/check_density.py $(FINAL_GDS) build/gds/density --threads 3
+
+floorplan-final:
+	openroad -exit -no_splash -python scripts/check_floorplan.py \
+	  $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/6_final.odb
+
+OWN_CHECKS = scan-shift reset-xcheck clock-trees grid-current floorplan-final density
+
+# ------------------------------------------------------------------------------
+# Sign-off: every check, then the own checks against signoff/pending
+# ------------------------------------------------------------------------------
+
+signoff: gds
+	status=0; \
+	$(SIGNOFF) --out build/signoff/asrc_chip || status=1; \
+	$(PYTHON_EXE) scripts/run_own_checks.py $(OWN_CHECKS) || status=1; \
+	exit $$status
