@@ -9,7 +9,7 @@ SIGNOFF  = signoff run $(CONFIG) -j $(THREADS)
 
 include flow/flow.mk
 
-.PHONY: test unit bench vectors early ci signoff picture gds handoff \
+.PHONY: test unit bench vectors early ci signoff picture picture-route gds handoff \
         scan-shift reset-xcheck clock-trees grid-current floorplan-final density
 
 # ------------------------------------------------------------------------------
@@ -102,6 +102,14 @@ floorplan-final:
 	  $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/6_final.odb
 
 OWN_CHECKS = scan-shift reset-xcheck clock-trees grid-current floorplan-final density
+
+# ------------------------------------------------------------------------------
+# Layout picture of the finished chip
+# ------------------------------------------------------------------------------
+
+picture-route: gds
+	$(PYTHON_EXE) scripts/layout_route_png.py $(FINAL_GDS) \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/layout_route.png
 
 # ------------------------------------------------------------------------------
 # Sign-off: every check, then the own checks against signoff/pending

@@ -9,32 +9,18 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import sys
-import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from kit_sim import CELL_MODELS, Failure, run, sram_models  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build", "netsim", "xcheck")
 BENCH = os.path.join(ROOT, "tests", "xcheck", "reset_xcheck_tb.sv")
 
-KIT = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2", "libs.ref")
-CELL_MODELS = [
-    os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
-    os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
-    os.path.join(KIT, "sg13g2_io", "verilog", "sg13g2_io.v"),
-]
-SRAM_MODELS = os.path.join(KIT, "sg13g2_sram", "verilog")
-SRAM_CORES = {
-    "RM_IHPSG13_1P": "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "RM_IHPSG13_2P": "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-}
 
 BUILD_TIMEOUT = 300
 RUN_TIMEOUT = 600
-
-
-class Failure(Exception):
-    pass
 
 
 # ------------------------------------------------------------------------------
@@ -85,20 +71,6 @@ def copy_sources(files, folder):
 # Steps
 # ------------------------------------------------------------------------------
 
-def run(command, log, timeout, what):
-    start = time.time()
-    with open(log, "w") as handle:
-        try:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-        except subprocess.TimeoutExpired:
-            raise Failure(f"{what} timed out after {timeout} s, see {log}")
-        except OSError as error:
-            raise Failure(f"{what} did not start: {error}")
-    if result.returncode != 0:
-        raise Failure(f"{what} exited with {result.returncode}, see {log}")
-    return time.time() - start
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", help="folder to take the RTL files from instead of the design's own")
@@ -112,8 +84,7 @@ def main():
 
     models = list(CELL_MODELS)
     for macro in design["macros"]:
-        models.append(os.path.join(SRAM_MODELS, f"{macro}.v"))
-        models.append(os.path.join(SRAM_MODELS, SRAM_CORES[macro[:13]]))
+        models.extend(sram_models(macro))
     for path in [BENCH] + models:
         if not os.path.isfile(path):
             raise Failure(f"{path} not found")

@@ -9,25 +9,15 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
-import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from kit_sim import CELL_MODELS, Failure, run, sram_models  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build", "netsim", "scan")
 BENCH = os.path.join(ROOT, "tests", "scan", "scan_shift_tb.sv")
 
-KIT = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2", "libs.ref")
-CELL_MODELS = [
-    os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
-    os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
-    os.path.join(KIT, "sg13g2_io", "verilog", "sg13g2_io.v"),
-]
-SRAM_MODELS = os.path.join(KIT, "sg13g2_sram", "verilog")
-SRAM_CORES = {
-    "RM_IHPSG13_1P": "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "RM_IHPSG13_2P": "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-}
 
 CHAINS = 8
 Q_DELAY_NS = 0.1
@@ -43,10 +33,6 @@ BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c", "A_DOUT", "B_DOUT"}
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "tri", "supply0", "supply1"}
-
-
-class Failure(Exception):
-    pass
 
 
 # ------------------------------------------------------------------------------
@@ -262,28 +248,13 @@ def simulation_sources(netlist, source):
 
     sources = [BENCH, model_file, netlist_copy] + CELL_MODELS
     for macro in sorted({cell for cell in netlist.cells.values() if cell.startswith("RM_IHPSG13_")}):
-        sources.append(os.path.join(SRAM_MODELS, f"{macro}.v"))
-        sources.append(os.path.join(SRAM_MODELS, SRAM_CORES[macro[:13]]))
+        sources.extend(sram_models(macro))
     return sorted(set(sources), key=sources.index)
 
 
 # ------------------------------------------------------------------------------
 # Steps
 # ------------------------------------------------------------------------------
-
-def run(command, log, timeout, what):
-    start = time.time()
-    with open(log, "w") as handle:
-        try:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-        except subprocess.TimeoutExpired:
-            raise Failure(f"{what} timed out after {timeout} s, see {log}")
-        except OSError as error:
-            raise Failure(f"{what} did not start: {error}")
-    if result.returncode != 0:
-        raise Failure(f"{what} exited with {result.returncode}, see {log}")
-    return time.time() - start
-
 
 def write_netlist(database):
     netlist = os.path.join(BUILD, "asrc_chip.v")
