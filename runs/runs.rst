@@ -2,11 +2,13 @@
 Runs
 ####
 
-Each row is one run of the flow that decided something. Setup figures are
-the slow corner (1.08 V, 125 C) with placement parasitics, ideal clocks, 5%
-derates and the specified uncertainty. Hold is the fast corner before the
-clock tree, so it is an estimate until the tree is built. Overflow and DRC
-stay empty until global and detailed routing are run.
+Each row is one run of the flow that decided something. Up to P3 the setup
+figures are the slow corner (1.08 V, 125 C) with placement parasitics, ideal
+clocks, 5% derates and the specified uncertainty, and hold is the fast corner
+before the clock tree, an estimate. From R1 on, both come from sign-off
+timing with extracted parasitics, propagated clocks and every mode: WNS is
+the worst setup slack and Hold the worst hold slack over all modes and
+corners. DRC is the router's count of violations.
 
 The table below lists the runs, newest last.
 
@@ -19,6 +21,9 @@ P2    09c4337  4         placement    +1.32      0         -0.24     n/r    n/r 
 S2    09c4337  8         synthesis    n/r        n/r       n/r       n/r    n/r       n/r           78,645
 P3    7fd46e0  4         placement    +0.64      0         -0.23     n/r    n/r       1,873,095     48,593
 S3    7fd46e0  8         synthesis    n/r        n/r       n/r       n/r    n/r       n/r           68,126
+C1    47fd84b  4         clock tree   +0.17      0         +0.02     n/r    n/r       n/r           48,593
+R1    caabbc6  4         routed       -2.64      -19.3     -1.63     0      0         1,976,879     48,765
+R2    cfb01eb  4         sign-off     -2.64      -19.3     -1.63     0      0         1,976,879     48,765
 ====  =======  ========  ===========  =========  ========  ========  =====  ========  ============  ======
 
 n/r: not reached by that run. P1 ran on a working tree between commits
@@ -26,3 +31,10 @@ f50de7b and c592963, whose RTL differed from c592963 only in the
 asrc_chip parameter and the MBIST run flop's name; its figures come from
 that run's own report. Design area is the placer's figure (cells and
 macros), 58% of the core.
+
+C1 used placement parasitics and one corner a session
+(``runs/c1_clock_tree.rst``). R1 is the first routed run, and its figures
+come from a sign-off run of the layout checks on its database. R2 is
+``make signoff`` from a clean checkout; its flow stages gave the same
+databases as R1's, stage for stage (``runs/r2_signoff.rst``). TNS is the
+slow-corner setup total in func mode.
