@@ -38,3 +38,7 @@ come from a sign-off run of the layout checks on its database. R2 is
 ``make signoff`` from a clean checkout; its flow stages gave the same
 databases as R1's, stage for stage (``runs/r2_signoff.rst``). TNS is the
 slow-corner setup total in func mode.
+
+The RTL is frozen at commit ad1a7b2, the RTL of runs R1 and R2. A later
+RTL change needs a reason from a report, a review finding or a failing
+test, written in its commit message.
