@@ -65,11 +65,15 @@ gds: finish
 
 HANDOFF = build/handoff
 
+# Each corner's timing view is written in a session of its own, because
+# with both corners loaded the fast view takes the slow clock-to-output.
 handoff: gds
-	$(ORFS) generate_abstract
+	$(ORFS) generate_abstract CORNERS=slow
+	$(ORFS) generate_abstract CORNERS=fast
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_GDS) $(HANDOFF)/asrc_chip.gds
-	cp $(FLOW_RESULTS)/asrc_chip.lef $(FLOW_RESULTS)/asrc_chip.lib $(HANDOFF)/
+	cp $(FLOW_RESULTS)/asrc_chip.lef $(FLOW_RESULTS)/asrc_chip_slow.lib \
+	  $(FLOW_RESULTS)/asrc_chip_fast.lib $(HANDOFF)/
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/asrc_chip.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/asrc_chip.spef
 	cp constraints/asrc_chip.sdc $(HANDOFF)/asrc_chip.sdc
