@@ -126,3 +126,13 @@ max    = 0
 [[goal]]
 figure = "bench_frames"             # FIGURE frames: output frames checked
 min    = 128
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Square core at 56% utilization of the frozen RTL with four lanes
+# (1,804.80 x 1,806.84 um) inside its pad ring and seal ring: 2,593.08 um square
+[[goal]]
+figure = "die_area_um2"
+max    = 6724100
