@@ -652,6 +652,73 @@ the site and the row pair. The die of run P3 is therefore 2,593.08 um square. Th
 of a side sit at an even pitch between the 180 um corner cells, in the order
 of ``flow/pad_order.csv``, with the supply pads in positions 7 to 10.
 
+8.1.1 Cells by unit
+~~~~~~~~~~~~~~~~~~~
+
+The standard cells of the chip are listed below by unit. The figures come
+from the ORFS synthesis of the frozen RTL (commit ad1a7b2, whose ``rtl/`` is
+unchanged at the current head) with four lanes and the settings of
+``flow/config.mk``, except that SYNTH_MINIMUM_KEEP_SIZE is 0 so that every
+module keeps its hierarchy. The flow itself merges each module estimated
+below 2,000 gate equivalents into ``asrc_core``. ``scripts/cells_by_unit.py`` reads the
+netlist and writes the table. Cells are the standard cells left when the
+synthesis buffers, delay cells and tie cells are set aside, and the area
+counts each flop at the area of its scan twin, as the core sizing does. The
+64 pads (921,600 um2) and the eight macros are not included. Where the plan
+gave one estimate for several units, it stands on the first of them, so
+``spi_slave`` covers ``reg_bank``, ``mbist_ctrl`` covers the collars, and
+``coef_sram`` covers every wrapper, clock gate, clock multiplexer and
+synchronizer.
+
+=====================  ======  ======  =====  ==========
+Unit                   Plan    Cells   Flops  Area (um2)
+=====================  ======  ======  =====  ==========
+``tdm_rx``             900     827     210    18,409
+``hist_writer``        400     463     116    10,086
+``ratio_tracker``      2,200   3,260   243    40,555
+``frame_timer``                863     138    14,677
+``frame_ctrl``         500     1,287   248    25,176
+``coef_engine``        2,500   2,946   435    49,871
+``mac_lane`` x 4       11,600  17,729  1,228  230,991
+``result_buffer``              525     200    17,353
+``hb_interp``          3,000   6,051   2,347  183,167
+``cic_interp``         1,500   2,108   392    40,088
+``noise_shaper`` x 4   4,800   9,096   664    119,078
+``dwa`` x 4            600     444     44     6,046
+``spi_slave``          1,800   430     90     8,402
+``reg_bank``                   884     151    15,970
+``mbist_ctrl``         2,000   277     47     4,864
+``mbist_collar`` x 8           1,376   228    23,428
+``coef_sram`` x 4      300     264     256    16,330
+``hist_sram`` x 4              272     256    16,402
+clock gates and muxes          8       0      214
+synchronizers                  38      26     1,771
+top levels                     15      1      265
+total                  32,100  49,163  7,320  843,142
+=====================  ======  ======  =====  ==========
+
+The corrected size of the core logic is 48,765 cells with four lanes, as
+sign-off counts them in the flow's netlist, which is 1.5 times the plan. The
+flow's flattened netlist holds 48,756 cells of the kind counted above, with
+837,742 um2, and sign-off also counts its nine bidirectional and tristate
+pads. The table's total is 407 cells (0.8%) higher because no logic is
+optimized across the kept module boundaries. Of these, 268 fall in the small
+units that the flow merges into ``asrc_core``, and the rest in the units it
+keeps, into which it merges their synchronizers, clock gates and collars.
+The kept hierarchy also adds pass-through buffers (4,345 against 3,908),
+which the flow removes.
+
+Of the 17,063 cells above the plan, 13,476 are in the lanes, the noise
+shapers and the halfbands. Each lane takes about 4,430 cells against 2,900.
+Only 307 of them are flops, and 684 are the XOR and XNOR cells of the
+24 x 20 product, the 51-bit carry-save accumulator and the final adders. The noise shapers take about 2,270 cells
+each against 1,200, with 166 flops each, so the excess is combinational. The
+halfbands take 6,051 cells against 3,000, and 2,347 of them are flops, a
+third of the flops in the chip. ``frame_timer`` and ``result_buffer``, which
+have no estimate of their own, add 1,388. In area the flops dominate. At
+their scan-twin area they take 464,849 um2, 55% of the total, and the scan
+twins alone add 106,251 um2 to the synthesized flops.
+
 8.2 Macro rows
 --------------
 
