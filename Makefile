@@ -10,7 +10,7 @@ SIGNOFF  = signoff run $(CONFIG) -j $(THREADS)
 include flow/flow.mk
 
 .PHONY: test unit bench vectors early ci signoff picture picture-route gds handoff \
-        scan-shift reset-xcheck clock-trees grid-current floorplan-final density
+        scan-shift reset-xcheck clock-trees grid-current floorplan-final density sram-capture
 
 # ------------------------------------------------------------------------------
 # Tests
@@ -101,11 +101,14 @@ grid-current:
 density:
 	$(PYTHON_EXE) scripts/check_density.py $(FINAL_GDS) build/gds/density --threads 3
 
+sram-capture:
+	openroad -exit -no_splash -python scripts/sram_capture_check.py $(FLOW_RESULTS)/6_final.odb
+
 floorplan-final:
 	openroad -exit -no_splash -python scripts/check_floorplan.py \
 	  $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/6_final.odb
 
-OWN_CHECKS = scan-shift reset-xcheck clock-trees grid-current floorplan-final density
+OWN_CHECKS = scan-shift reset-xcheck clock-trees grid-current floorplan-final density sram-capture
 
 # ------------------------------------------------------------------------------
 # Layout picture of the finished chip

@@ -111,7 +111,7 @@ input_ns = [1.0, 12.0]
 # Board load on the output pads: the pads' own limits stop below 10 pF
 [[timing.macro_pin]]
 name   = ["u_pad_elem_out_*/pad", "u_pad_elem_clk/pad", "u_pad_spi_miso/pad", "u_pad_lock/pad", "u_pad_irq/pad", "u_pad_mute/pad"]
-reason = "the output pads' Liberty limits lie below the 10 pF board load that their tables cover"
+reason = "the pads' Liberty limits (2.1 to 2.2 pF) lie below the 10 pF board load; the output pads' tables reach 15 pF, the bidirectional and tristate pads' tables end at 10 pF"
 
 # ------------------------------------------------------------------------------
 # Clock-domain crossings
