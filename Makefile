@@ -23,9 +23,12 @@ unit:
 	bash tests/unit/backend/run.sh
 	bash tests/unit/mbist/run.sh
 	bash tests/unit/control/run.sh
+	bash tests/unit/interface/run.sh
 
+# The goals are judged by make signoff, because the die area among them
+# needs the layout.
 bench:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 vectors:
 	python3 model/coefgen.py

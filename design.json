@@ -81,7 +81,8 @@
       "+test=mirror",
       "+test=dc",
       "+test=handshake",
-      "+test=window"
+      "+test=window",
+      "+test=concurrent"
     ]
   },
   "spec": "doc/specification.rst",

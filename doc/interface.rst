@@ -97,10 +97,15 @@ the 32nd bit. Each further group of 32 bits in the same transaction writes the
 same address again, which streams COEF_DATA.
 
 A read has eight turnaround cycles after the address byte, then 32 data bits.
-The core places the read data in a held register within 20 core cycles
-(174 ns) of the request, and the SPI logic loads it at the last turnaround
-edge. Each further group of 40 cycles (eight turnaround, 32 data) in the same
-transaction reads the same address again.
+The core places the read data in a held register within 9 core cycles
+(78 ns) of the request edge, synchronizer included, and the SPI logic loads it
+at the last turnaround edge, 800 ns after the request at 10 MHz. A COEF_DATA
+read that reaches the core while the frame in progress at a clear of
+``rs_en`` still reads the coefficient SRAMs waits for that frame. At the
+shortest gaps after the CTRL write its data is ready within 33 core cycles
+(287 ns), which still leaves 513 ns before the load. Each further group of
+40 cycles (eight turnaround, 32 data) in the same transaction reads the same
+address again.
 
 Rising SCLK edges are counted from 1 after ``spi_csn`` falls. The events of a
 transaction fall on the edges listed below, for data bit 31 - j (j = 0 to 31)
@@ -185,9 +190,9 @@ The registers are 32 bits wide, live in the core domain and are reset by
 ``rst_n`` only. They are listed below. Unlisted addresses read 0 and ignore
 writes, and unlisted bits read 0.
 
-=======  =============  ======  ==========  ========================================================
+=======  =============  ======  ==========  ===============================================================
 Address  Name           Access  Reset       Function
-=======  =============  ======  ==========  ========================================================
+=======  =============  ======  ==========  ===============================================================
 0x00     ID             RO      0x41535243  chip identifier
 0x01     CTRL           RW      0x00000007  soft resets, resampler enable, modes
 0x02     STATUS         RO      0x00000000  lock and memory test state
@@ -201,11 +206,11 @@ Address  Name           Access  Reset       Function
 0x0A     FRAMES         RO      0x00000000  frames computed
 0x0B     UNDERRUNS      RO      0x00000000  underruns counted by the MCLK side
 0x0C     WINDOW_ERRORS  RO      0x00000000  requests outside the history window
-0x0D     LATENCY_MAX    RW      0x00000000  [15:0] worst frame latency in core cycles
+0x0D     LATENCY_MAX    RW      0x00000000  [15:0] worst frame latency in core cycles, cleared by any write
 0x0E     LAST_POSITION  RO      0x00000000  [25:0] position {i, p, f} of the newest request
-0x10     MBIST_CTRL     WO                  memory test start
+0x10     MBIST_CTRL     WO                  memory test start, reads 0
 0x11     MBIST_STATUS   RO      0x00000000  memory test result
-=======  =============  ======  ==========  ========================================================
+=======  =============  ======  ==========  ===============================================================
 
 The counters are 32 bits wide and wrap around. FRAMES counts the frames whose
 128 taps ran. UNDERRUNS counts in the core when the next request arrives
@@ -297,37 +302,110 @@ result stays until the next accepted start.
 8 Concurrent requests
 =====================
 
-Where requests can meet on one address or resource, the outcome is listed
-below. SPI accesses are carried out one at a time, in the order of the edges
-that complete them.
+SPI accesses are carried out one at a time, in the order of the edges that
+complete them. Two of them reach the core at least 900 ns (103 core cycles)
+apart, which is the gap from edge 40 of a write to edge 8 of a read that
+follows at the shortest ``spi_csn`` timing. A register write is carried out in
+one core cycle and takes effect in the next. Requests of the core itself
+(frames, counters, flags, the march) can meet an SPI access in any cycle,
+because the SPI clock is asynchronous to the core.
 
-=======================================================  ==========================================================================
-Case                                                     Outcome
-=======================================================  ==========================================================================
-COEF_DATA write or read while ``rs_en`` = 1              dropped, a read returns 0, COEF_ADDR stays
-COEF_DATA access while a march runs                      dropped, a read returns 0, COEF_ADDR stays
-TDM frame while a march runs                             the newest one is written in the cycle after the march ends
-COEF_DATA access while the last frame still runs         waits for the end of the frame, then carried out
-MBIST start while ``core_srst`` = 0 or ``rs_en`` = 1     ignored, STATUS and MBIST_STATUS unchanged, no flag
-MBIST start while a march runs                           ignored
-CTRL write that releases the core during a march         the march runs on, the resampler reads undefined data until it ends
-port B read and port A write on one history address      cannot occur, the window check keeps them at least seven addresses apart
-port A read (eight lanes) and a history write            cannot occur, writes wait for the idle part of the frame
-request while ``rs_en`` = 0                              answered at once with zero samples, not counted
-request on a frame not written since ``rst_n``           zero samples with window_error, counted, frame muted, tracker reacquires
-``rs_en`` set while BCLK is stopped                      no request once ``lock`` has fallen, ``mute`` stays high
-request during ``core_srst``                             not answered, the MCLK side counts an underrun
-result during ``mclk_srst``                              discarded
-soft reset during a crossing transfer                    no transfer is created or lost, a toggle change after the release is taken
-soft reset during an SPI transaction                     no effect on the SPI transaction or the registers
-``rst_n`` during an SPI transaction                      the rest of it is ignored up to the next ``spi_csn`` rise
-LATENCY_MAX write in the cycle a frame completes         the register takes that frame's latency
-IRQ_FLAGS clear in the cycle of a new event              the new event wins, and the flag stays set
-counter read in the cycle it counts                      the old or the new value, the order is free
-EDGE_SLOPE write while ``rs_en`` = 1                     the frame in progress may use either value, the order is free
-RATIO, LOOP or ``fixed_ratio`` write with ``mclk_srst``  taken at the release
-RATIO, LOOP or ``fixed_ratio`` write without it          not allowed, the tracker is undefined until the next ``mclk_srst``
-``mute_force`` write                                     synchronized, reaches the noise shapers within three MCLK cycles
-COEF_ADDR write and a COEF_DATA access                   in SPI order
-write to a read-only or unlisted address                 ignored
-=======================================================  ==========================================================================
+Where requests can meet on one address or resource, the outcome is listed
+below with the bench run that shows it. "Order is free" marks a meeting whose
+outcome depends on which request reaches the resource first. Runs of the
+top-level testbench are named by their plusarg. The unit testbenches are
+``tb_core_meetings`` (four and eight lanes) and ``tb_crossing_resets`` in
+``tests/unit/interface/``, ``tb_resampler`` in ``tests/unit/resampler/``,
+``mbist_tb`` in ``tests/unit/mbist/``, and ``tb_spi_regs`` and
+``tb_history_window`` in ``tests/unit/control/``.
+
+===  ==========================================  ===========================================================  ===================================
+No.  Meeting point                               Outcome                                                      Bench run
+===  ==========================================  ===========================================================  ===================================
+1    COEF_ADDR write, COEF_DATA writes and       COEF_ADDR is written. COEF_DATA writes are dropped, reads    +test=concurrent, +test=coefload,
+     reads while frames are computed             return 0 and COEF_ADDR stays. The frames run on without      ``tb_spi_regs``
+     (``rs_en`` = 1)                             underrun or window error.
+2    COEF_DATA access while a march runs         dropped, a read returns 0, COEF_ADDR stays, the march        +test=concurrent
+                                                 passes
+3    COEF_DATA access in the cycles around the   dropped if the march is still busy in the cycle the access   ``tb_core_meetings``
+     end of a march                              reaches the core, carried out otherwise, whole either way
+4    COEF_DATA access while the frame in         waits for the last tap, then carried out. The frame keeps    ``tb_core_meetings``,
+     progress at a clear of ``rs_en`` still      the old entry.                                               +test=concurrent
+     reads the coefficient SRAMs
+5    COEF_DATA read at the shortest gap after    returns the entry within 31 core cycles of reaching the      ``tb_core_meetings``,
+     the CTRL write that cleared ``rs_en``       core, and COEF_ADDR advances by one                          +test=concurrent
+6    COEF_ADDR write and a COEF_DATA access      in SPI order. An access ends within 31 core cycles, before   +test=spi
+                                                 the next SPI request can reach the core.
+7    CTRL write of ``rs_en`` in the cycle of a   the check uses the value before the write. The frame is      ``tb_core_meetings``
+     window check                                computed and counted, or answered with zeros and not
+                                                 counted, never a mix. Order is free.
+8    CTRL write that releases ``core_srst`` as   a request whose synchronized toggle changes in the first     ``tb_core_meetings``,
+     a request arrives                           cycle after the release or later is taken, one that          ``tb_crossing_resets``,
+                                                 changes while the reset is held is not answered              +test=handshake
+9    CTRL write that sets ``core_srst`` during   the frame is dropped with no result and is not counted       ``tb_core_meetings``,
+     a frame                                                                                                  +test=resets
+10   CTRL write that sets ``core_srst`` in the   the result is delivered and counted in FRAMES                ``tb_core_meetings``
+     cycle of a frame's result
+11   EDGE_SLOPE write while a frame reads the    the frame uses the old or the new slope, whole. Order is     ``tb_core_meetings``
+     edge entry (phase 63)                       free.
+12   LATENCY_MAX write in the cycle a frame      the clear acts in the cycle after the write is carried out.  ``tb_core_meetings``
+     completes                                   A frame that completes in that cycle or later is kept, an
+                                                 earlier one is cleared.
+13   IRQ_FLAGS write 1 to clear in the cycle of  the new event wins and the flag stays set. An event one      ``tb_core_meetings``
+     a new event                                 cycle earlier is cleared. Shown for all four flags.
+14   IRQ_ENABLE or IRQ_FLAGS write and ``irq``   ``irq`` is the OR of the enabled flags one core cycle        ``tb_core_meetings``
+                                                 later, in every cycle
+15   register read in the cycle its value        the old or the new value, whole. Order is free. Shown for    ``tb_core_meetings``,
+     changes                                     FRAMES, UNDERRUNS, WINDOW_ERRORS, LATENCY_MAX and            +test=concurrent
+                                                 LAST_POSITION.
+16   RATIO, LOOP or ``fixed_ratio`` write with   taken at the release                                         +test=workload
+     ``mclk_srst`` = 1
+17   RATIO, LOOP or ``fixed_ratio`` write with   not allowed, the tracker is undefined until the next         none, a rule of use
+     ``mclk_srst`` = 0                           ``mclk_srst``
+18   ``mute_force`` write                        synchronized, reaches the noise shapers within three MCLK    +test=lockloss
+                                                 cycles
+19   write to a read-only or unlisted address    ignored                                                      +test=concurrent, +test=spi
+20   MBIST start while ``core_srst`` = 0 or      ignored, STATUS and MBIST_STATUS unchanged, no flag          +test=mbist, +test=resets
+     ``rs_en`` = 1
+21   MBIST start while a march runs              ignored, the march is not restarted                          ``mbist_tb``, +test=mbist
+22   MBIST start in traffic with the core held   accepted. The march takes its 5,132 cycles and passes while  +test=concurrent
+                                                 frames arrive and requests go unanswered.
+23   CTRL write that releases the core during a  the march runs on and passes. The resampler reads undefined  +test=concurrent
+     march                                       data until it ends.
+24   TDM frame while a march runs                the newest one is written in the cycle after the march       ``tb_resampler``,
+                                                 ends                                                         ``tb_core_meetings``
+25   port B read and port A write on one         cannot occur, the window check keeps them at least seven     ``tb_core_meetings``,
+     history address                             addresses apart. A TDM frame in any cycle of a frame at lag  ``tb_resampler``
+                                                 8 or 119 leaves its result unchanged.
+26   port A read (eight lanes) and a history     cannot occur, writes wait for the idle part of the frame     ``tb_core_meetings``,
+     write                                                                                                    ``tb_resampler``
+27   request while ``rs_en`` = 0                 answered at once with zero samples, not counted              +test=window, ``tb_history_window``
+28   request on a frame not written since        zero samples with window_error, counted, frame muted,        +test=window, ``tb_history_window``
+     ``rst_n``                                   tracker reacquires
+29   ``rs_en`` set while BCLK is stopped         no request once ``lock`` has fallen, ``mute`` stays high     +test=window
+30   request during ``core_srst``                not answered, the MCLK side counts an underrun               +test=resets, +test=handshake
+31   result during ``mclk_srst``                 discarded                                                    ``tb_crossing_resets``,
+                                                                                                              +test=handshake
+32   soft reset of a receiving domain in each    a transfer whose synchronized toggle changes while the       ``tb_crossing_resets``,
+     cycle of a toggle crossing                  receiver is held is dropped. One that changes in the first   +test=handshake
+                                                 cycle after the release or later is taken, once.
+33   soft reset of a sending domain in each      no toggle changes while the sender is held, so no transfer   ``tb_crossing_resets``,
+     cycle of a toggle crossing                  is created                                                   +test=handshake
+34   ``rst_n`` asserted in each cycle of a       toggle, synchronizer, reference and held word are cleared    ``tb_crossing_resets``
+     toggle crossing                             at once. After the release the receiver takes only
+                                                 transfers sent after it.
+35   ``rst_n`` during an SPI read, around its    the rest of the read shifts zeros and MISO stays 0 up to     ``tb_crossing_resets``, +test=spi
+     request and around the load of its data     the ``spi_csn`` rise. The next read is whole.
+36   ``rst_n`` during an SPI write               the rest of it is ignored up to the next ``spi_csn`` rise    +test=spi
+37   ``spi_csn`` fall within one core_clk        the transaction is received or ignored up to the next        +test=spi
+     period before ``rst_n`` rises               ``spi_csn`` rise. Order is free.
+38   soft reset during an SPI read               no effect on the SPI transaction or the registers.           +test=concurrent, +test=resets
+                                                 ``mclk_srst`` drops ``lock`` and sets lock_lost.
+39   ``rst_n`` during a march                    the march stops, MBIST_STATUS reads 0, and a new start runs  +test=resets
+                                                 a whole march
+===  ==========================================  ===========================================================  ===================================
+
+Case 10 failed on the RTL at freeze. A ``core_srst`` that took effect in the
+cycle in which a frame's result was written let the result reach the MCLK
+side but left FRAMES one short. ``frame_ctrl`` now counts every result that
+it writes, soft reset or not.

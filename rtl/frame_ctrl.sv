@@ -340,7 +340,7 @@ module frame_ctrl #(
         window_error_event <= 1'b1;
       end
 
-      if (!soft_reset && state_q == DRAIN && results_valid) begin
+      if (state_q == DRAIN && results_valid) begin
         frame_count <= frame_count + 32'd1;
       end
     end

@@ -169,7 +169,7 @@ reason = "held words read only in the cycle after their synchronized toggle chan
 [[crossing]]
 scheme = "other"
 from   = ["u_core.u_regs.spi_read_data*"]
-reason = "read data is held by the core at least seven SCLK periods before the SPI domain loads it on the sixteenth edge"
+reason = "read data is held by the core at least five SCLK periods (513 ns) before the SPI domain loads it on the sixteenth edge"
 
 
 # ------------------------------------------------------------------------------

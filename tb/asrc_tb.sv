@@ -332,6 +332,7 @@ module asrc_tb;
       "dc":         test_dc();
       "handshake":  test_handshake();
       "window":     test_window();
+      "concurrent": test_concurrent();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

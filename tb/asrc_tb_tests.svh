@@ -1908,3 +1908,336 @@ task automatic test_window();
   restart_input("after the stop with rs_en = 0");
   stale_history_after_reset();
 endtask
+
+// ============================================================================
+// concurrent
+// ============================================================================
+
+// SPI timing at the interface limits. CSN rises 50 ns after the last rising
+// SCLK edge, stays high 100 ns and falls 50 ns before the next first edge.
+task automatic spi_shortest_gaps(input bit enable);
+  u_spi.csn_lead = enable ? 0.0 : 50.0;
+  u_spi.csn_lag = enable ? 0.0 : 50.0;
+  u_spi.set_gap(100.0);
+endtask
+
+// SCLK edge 40 of a write, and edge 8 of a read that follows at the
+// shortest gaps, after the write starts.
+localparam real WRITE_EDGE_40 = 39.5 * SCLK_PERIOD;
+localparam real READ_EDGE_8   = 900.0;
+
+// Core clock edges, to predict where a landing falls in a frame
+real core_edge_time   = 0.0;
+real core_edge_period = 8.695;
+
+always @(posedge core_clk) begin
+  if (core_edge_time > 0.0) begin
+    core_edge_period = $realtime - core_edge_time;
+  end
+  core_edge_time = $realtime;
+end
+
+// Index of the n-th core edge strictly after time t, counted from the last
+// edge seen
+function automatic int core_edge_after(input real t, input int n);
+  return int'($floor((t - core_edge_time) / core_edge_period)) + n;
+endfunction
+
+// The first element word after the MCLK release leaves at the edge that ends
+// frame cycle 0, so request n leaves 63 + 64 n MCLK cycles later.
+real element_start = -1.0;
+bit  element_watch = 1'b0;
+
+always @(elem_out) begin
+  if (element_watch && element_start < 0.0 && elem_out !== 32'h0) begin
+    element_start = $realtime;
+  end
+end
+
+function automatic real request_time(input int n);
+  return element_start + real'(63 + 64 * n) * MCLK_PERIOD;
+endfunction
+
+function automatic int request_after(input real t);
+  return int'($ceil(((t - element_start) / MCLK_PERIOD - 63.0) / 64.0));
+endfunction
+
+logic [31:0] probe_words [4] = '{32'h1234_5A5A, 32'hFEDC_A5A5, 32'h8000_0FFF, 32'h7FFF_F000};
+localparam logic [31:0] PROBE_ENTRY = 32'h100;
+
+// Writes to read-only and unlisted addresses change nothing, and every
+// writable register keeps exactly its listed bits.
+task automatic register_map_writes();
+  logic [6:0]  read_only [9] = '{ADDRESS_ID, ADDRESS_STATUS, ADDRESS_FRAMES, ADDRESS_UNDERRUNS,
+                                  ADDRESS_WINDOW_ERRORS, ADDRESS_LAST_POSITION, ADDRESS_MBIST_STATUS,
+                                  7'h0F, 7'h7F};
+  logic [31:0] read_only_value [9] = '{ID_VALUE, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+  logic [6:0]  writable [5] = '{ADDRESS_RATIO, ADDRESS_LOOP, ADDRESS_EDGE_SLOPE, ADDRESS_COEF_ADDR,
+                                ADDRESS_IRQ_ENABLE};
+  logic [31:0] writable_mask [5] = '{32'h00FF_FFFF, 32'h0000_FFFF, 32'h0000_0FFF, 32'h0000_0FFF, 32'h0000_000F};
+  logic [31:0] writable_reset [5] = '{32'h0080_0000, 32'h0000_20C8, 32'h0, 32'h0, 32'h0};
+
+  foreach (read_only[r]) begin
+    reg_write(read_only[r], '1);
+    reg_expect(read_only[r], read_only_value[r], '1, $sformatf("address 0x%02h after a write of ones", read_only[r]));
+  end
+  reg_write(ADDRESS_MBIST_CTRL, 32'hFFFF_FFFE);
+  reg_expect(ADDRESS_MBIST_CTRL, 32'h0, '1, "MBIST_CTRL, write-only");
+  reg_expect(ADDRESS_MBIST_STATUS, 32'h0, '1, "MBIST_STATUS after a write of 0 to the start bit");
+  foreach (writable[r]) begin
+    reg_write(writable[r], '1);
+    reg_expect(writable[r], writable_mask[r], '1, $sformatf("address 0x%02h after a write of ones", writable[r]));
+    reg_write(writable[r], writable_reset[r]);
+  end
+  reg_write(ADDRESS_CTRL, '1);
+  reg_expect(ADDRESS_CTRL, 32'h3F, '1, "CTRL after a write of ones");
+  reg_write(ADDRESS_CTRL, CTRL_TDM_SRST | CTRL_CORE_SRST | CTRL_MCLK_SRST);
+endtask
+
+// A coefficient load while frames are computed. COEF_ADDR is taken,
+// COEF_DATA writes are dropped, reads return 0 and COEF_ADDR stays, and the
+// frames run on.
+task automatic coefficient_load_in_traffic();
+  logic [31:0] words[];
+  logic [31:0] frames_start;
+  logic [31:0] frames;
+  logic [31:0] underruns;
+  logic [31:0] window_errors;
+  real start;
+  real elapsed;
+
+  start = $realtime;
+  reg_read(ADDRESS_FRAMES, frames_start);
+  reg_write(ADDRESS_COEF_ADDR, PROBE_ENTRY);
+  reg_expect(ADDRESS_COEF_ADDR, PROBE_ENTRY, '1, "COEF_ADDR written during frames");
+  words = new[4];
+  foreach (words[i]) begin
+    words[i] = ~probe_words[i];
+  end
+  u_spi.write_stream(ADDRESS_COEF_DATA, words, 4);
+  reg_expect(ADDRESS_COEF_ADDR, PROBE_ENTRY, '1, "COEF_ADDR after COEF_DATA writes during frames");
+  u_spi.read_stream(ADDRESS_COEF_DATA, words, 2);
+  check(words[0] === 32'h0 && words[1] === 32'h0,
+        $sformatf("COEF_DATA read during frames: 0x%08h 0x%08h", words[0], words[1]));
+  reg_expect(ADDRESS_COEF_ADDR, PROBE_ENTRY, '1, "COEF_ADDR after COEF_DATA reads during frames");
+  elapsed = $realtime - start;
+  read_counters(frames, underruns, window_errors);
+  note($sformatf("coefficient load in traffic: %0d frames in %0.1f us", frames - frames_start, elapsed / 1000.0));
+  check(int'(frames - frames_start) >= int'(elapsed / FRAME_PERIOD) - 2,
+        $sformatf("%0d frames in %0.1f us of COEF_DATA traffic", frames - frames_start, elapsed / 1000.0));
+  check(underruns == 0 && window_errors == 0,
+        $sformatf("UNDERRUNS %0d, WINDOW_ERRORS %0d during a coefficient load", underruns, window_errors));
+endtask
+
+// FRAMES and LAST_POSITION read in streams while they count. Every group
+// gives a whole value, one or two frames on from the group before.
+task automatic counters_read_while_counting();
+  logic [31:0] frames[];
+  logic [31:0] positions[];
+  logic [31:0] step;
+  int bad;
+
+  u_spi.read_stream(ADDRESS_FRAMES, frames, 6);
+  u_spi.read_stream(ADDRESS_LAST_POSITION, positions, 6);
+  bad = 0;
+  for (int g = 1; g < 6; g++) begin
+    bad += !(frames[g] - frames[g - 1] inside {32'd1, 32'd2});
+    step = (positions[g] - positions[g - 1]) & 32'h03FF_FFFF;
+    bad += !(step inside {32'h2_0000, 32'h4_0000});
+  end
+  note($sformatf("FRAMES %0d to %0d, LAST_POSITION 0x%07h to 0x%07h in read streams", frames[0], frames[5],
+                 positions[0], positions[5]));
+  check(bad == 0, $sformatf("%0d read groups of FRAMES or LAST_POSITION off the count", bad));
+endtask
+
+// rs_en is cleared at points swept through the start of a frame, and
+// COEF_DATA is read at the shortest gaps after it. A read that reaches the
+// core while the last frame still reads the coefficient SRAMs waits for it,
+// and every read must return the entry and advance COEF_ADDR.
+localparam int   WAIT_STEPS  = 26;
+localparam real  WAIT_FIRST  = -20.0;
+localparam real  WAIT_STEP   = 11.0;
+
+task automatic coefficient_read_after_frame();
+  logic [31:0] data;
+  logic [31:0] frames_start;
+  logic [31:0] underruns;
+  logic [31:0] window_errors;
+  logic [31:0] frames;
+  real landing;
+  int entry;
+  int request;
+  int check_edge;
+  int clear_edge;
+  int read_edge;
+  int waited;
+  int missed;
+
+  reg_read(ADDRESS_FRAMES, frames_start);
+  waited = 0;
+  missed = 0;
+  spi_shortest_gaps(1'b1);
+  for (int k = 0; k < WAIT_STEPS; k++) begin
+    entry = k % 4;
+    ctrl_set(CTRL_RS_EN);
+    reg_write(ADDRESS_COEF_ADDR, PROBE_ENTRY + 32'(entry));
+    request = request_after($realtime + WRITE_EDGE_40 + 200.0);
+    landing = request_time(request) + WAIT_FIRST + real'(k) * WAIT_STEP;
+    #(landing - WRITE_EDGE_40 - $realtime);
+
+    // The frame ran if rs_en changed after its window check, two core edges
+    // after the request synchronizer, and the read waited if it reached the
+    // engine before the last tap.
+    check_edge = core_edge_after(request_time(request), 2) + 1;
+    clear_edge = core_edge_after(landing, 3);
+    read_edge = core_edge_after(landing + READ_EDGE_8, 2);
+    waited += clear_edge > check_edge && read_edge + 2 < check_edge + 129;
+    missed += clear_edge <= check_edge;
+
+    reg_write(ADDRESS_CTRL, ctrl_shadow & ~CTRL_RS_EN);
+    reg_read(ADDRESS_COEF_DATA, data);
+    check(data === probe_words[entry], $sformatf("COEF_DATA read %0.1f ns after request %0d: 0x%08h, expected 0x%08h",
+                                                 landing - request_time(request), request, data, probe_words[entry]));
+    reg_expect(ADDRESS_COEF_ADDR, PROBE_ENTRY + 32'(entry + 1), '1, "COEF_ADDR after a read that met a frame");
+  end
+  spi_shortest_gaps(1'b0);
+  read_counters(frames, underruns, window_errors);
+  note($sformatf("%0d rs_en clears at the start of a frame: %0d reads waited for the frame, %0d clears came before it",
+                 WAIT_STEPS, waited, missed));
+  check(waited >= 4, $sformatf("only %0d COEF_DATA reads met a frame", waited));
+  check(underruns == 0 && window_errors == 0,
+        $sformatf("UNDERRUNS %0d, WINDOW_ERRORS %0d while rs_en was switched", underruns, window_errors));
+endtask
+
+// Each soft reset is set by a CTRL write that a read stream follows at the
+// shortest gaps, so the reset reaches the MCLK and BCLK domains while the
+// read is in progress. The reads and the registers are not touched.
+task automatic soft_reset_during_reads();
+  logic [31:0] resets [3] = '{CTRL_TDM_SRST, CTRL_CORE_SRST, CTRL_MCLK_SRST};
+  logic [31:0] words[];
+  logic [31:0] flags;
+  logic [31:0] expected;
+
+  spi_shortest_gaps(1'b1);
+  foreach (resets[r]) begin
+    if (resets[r] == CTRL_MCLK_SRST) begin
+      u_monitor.disarm();
+    end
+    ctrl_set(resets[r]);
+    u_spi.read_stream(ADDRESS_CTRL, words, 3);
+    foreach (words[g]) begin
+      check(words[g] === ctrl_shadow, $sformatf("CTRL read group %0d as 0x%08h is set: 0x%08h", g, resets[r],
+                                                words[g]));
+    end
+    expected = resets[r] == CTRL_MCLK_SRST ? 32'h0 : STATUS_LOCK;
+    u_spi.read_stream(ADDRESS_STATUS, words, 2);
+    check(words[1] === expected, $sformatf("STATUS 0x%08h after CTRL 0x%08h was set", words[1], resets[r]));
+    u_spi.read_stream(ADDRESS_RATIO, words, 2);
+    check(words[0] === 32'h0080_0000 && words[1] === 32'h0080_0000,
+          $sformatf("RATIO read as 0x%08h is set: 0x%08h 0x%08h", resets[r], words[0], words[1]));
+    if (resets[r] == CTRL_MCLK_SRST) begin
+      u_monitor.arm();
+    end
+    ctrl_clear(resets[r]);
+    u_spi.read_stream(ADDRESS_CTRL, words, 2);
+    check(words[0] === ctrl_shadow && words[1] === ctrl_shadow,
+          $sformatf("CTRL read as 0x%08h is cleared: 0x%08h 0x%08h", resets[r], words[0], words[1]));
+  end
+  spi_shortest_gaps(1'b0);
+
+  // lock falls under mclk_srst, which sets lock_lost, and returns at the
+  // first frame event after the release
+  #(4.0 * FRAME_PERIOD);
+  reg_read(ADDRESS_IRQ_FLAGS, flags);
+  check((flags & IRQ_LOCK_LOST) != 0, $sformatf("IRQ_FLAGS 0x%0h, lock_lost expected after mclk_srst", flags));
+  check(lock === 1'b1, "lock low after the MCLK soft reset ended");
+  reg_write(ADDRESS_IRQ_FLAGS, '1);
+endtask
+
+// A march started while TDM frames and requests arrive, with the core held.
+// COEF_DATA accesses during it are dropped, the core is released halfway,
+// and the march must still take its 5,132 cycles and pass.
+localparam real MARCH_CYCLES = 5132.0;
+
+task automatic march_in_traffic();
+  logic [31:0] words[];
+  logic [31:0] frames_start;
+  logic [31:0] frames;
+  logic [31:0] window_start;
+  logic [31:0] window_errors;
+  logic [31:0] underruns;
+  real start;
+  real length;
+  bit seen;
+
+  ctrl_set(CTRL_CORE_SRST);
+  ctrl_clear(CTRL_RS_EN);
+  reg_write(ADDRESS_IRQ_FLAGS, '1);
+  reg_write(ADDRESS_IRQ_ENABLE, IRQ_MBIST_DONE);
+  read_counters(frames_start, underruns, window_start);
+  start = $realtime + u_spi.csn_lead + WRITE_EDGE_40;
+  reg_write(ADDRESS_MBIST_CTRL, 32'h1);
+  reg_expect(ADDRESS_MBIST_STATUS, 32'h1, '1, "MBIST_STATUS after a start in traffic");
+
+  reg_write(ADDRESS_COEF_ADDR, PROBE_ENTRY);
+  words = new[1];
+  words[0] = 32'hA5A5_A5A5;
+  u_spi.write_stream(ADDRESS_COEF_DATA, words, 1);
+  reg_expect(ADDRESS_COEF_DATA, 32'h0, '1, "COEF_DATA read during a march");
+  reg_expect(ADDRESS_COEF_ADDR, PROBE_ENTRY, '1, "COEF_ADDR after COEF_DATA accesses during a march");
+
+  reg_write(ADDRESS_CTRL, ctrl_shadow & ~CTRL_CORE_SRST | CTRL_RS_EN);
+  wait_for_irq(1'b1, 100000.0, seen);
+  length = ($realtime - start) / core_period;
+  check(seen, "no mbist_done interrupt within 100 us of a start in traffic");
+  note($sformatf("march in traffic took %0.0f core cycles", length));
+  check(length > MARCH_CYCLES && length < MARCH_CYCLES + 16.0,
+        $sformatf("march in traffic took %0.0f core cycles, expected %0.0f", length, MARCH_CYCLES));
+  reg_expect(ADDRESS_MBIST_STATUS, 32'h6, '1, "MBIST_STATUS after a march in traffic");
+  reg_expect(ADDRESS_IRQ_FLAGS, IRQ_MBIST_DONE, IRQ_MBIST_DONE, "IRQ_FLAGS after a march in traffic");
+
+  // The history count survives the march, so frames go on without a window
+  // error on the zeroed history.
+  #(8.0 * FRAME_PERIOD);
+  read_counters(frames, underruns, window_errors);
+  note($sformatf("after the march: %0d frames, %0d underruns", frames - frames_start, underruns));
+  check(window_errors == window_start, $sformatf("%0d window errors after a march in traffic",
+                                                 window_errors - window_start));
+  check(int'(frames - frames_start) >= 8, $sformatf("%0d frames after a march in traffic", frames - frames_start));
+  reg_write(ADDRESS_IRQ_FLAGS, '1);
+endtask
+
+task automatic test_concurrent();
+  logic [31:0] words[];
+
+  deadline_us = 3000.0;
+  chip_reset(1000.0);
+  register_map_writes();
+  words = new[4];
+  foreach (words[i]) begin
+    words[i] = probe_words[i];
+  end
+  coef_write_run(PROBE_ENTRY, words, 4);
+
+  // traffic at a fixed ratio of one half
+  reg_write(ADDRESS_RATIO, 32'h0080_0000);
+  ctrl_clear(CTRL_TDM_SRST | CTRL_CORE_SRST);
+  ctrl_set(CTRL_FIXED | CTRL_RS_EN);
+  u_source.use_zero();
+  u_source.set_rate(RATE_192K);
+  u_source.start();
+  wait_for_frames(HISTORY_FILL + 8);
+  element_start = -1.0;
+  element_watch = 1'b1;
+  u_monitor.arm();
+  ctrl_clear(CTRL_MCLK_SRST);
+  #(16.0 * FRAME_PERIOD);
+  check(lock === 1'b1 && mute === 1'b0 && element_start > 0.0,
+        $sformatf("traffic: lock %b, mute %b, first element word at %0.3f us", lock, mute, element_start / 1000.0));
+
+  coefficient_load_in_traffic();
+  counters_read_while_counting();
+  coefficient_read_after_frame();
+  soft_reset_during_reads();
+  march_in_traffic();
+endtask
