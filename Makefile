@@ -67,19 +67,26 @@ gds: finish
 # ------------------------------------------------------------------------------
 
 HANDOFF = build/handoff
+HANDOFF_VIEWS = DB=$(FLOW_RESULTS)/6_final.odb OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
+  openroad -exit -no_splash -threads $(THREADS) scripts/handoff_views.tcl
 
-# Each corner's timing view is written in a session of its own, because
-# with both corners loaded the fast view takes the slow clock-to-output.
+# Each corner's timing model is written in a session of its own, because
+# with several corners loaded the fast view takes the slow clock-to-output.
+# The netlist is written from the database with its antenna diodes, which
+# the SPEF lists and the flow's own netlist leaves out.
 handoff: gds
 	$(ORFS) generate_abstract CORNERS=slow
+	$(ORFS) generate_abstract CORNERS=typ
 	$(ORFS) generate_abstract CORNERS=fast
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
+	VIEW=parasitics $(HANDOFF_VIEWS)
+	for mode in func shift mbist; do VIEW=$$mode $(HANDOFF_VIEWS) || exit 1; done
 	cp $(FINAL_GDS) $(HANDOFF)/asrc_chip.gds
 	cp $(FLOW_RESULTS)/asrc_chip.lef $(FLOW_RESULTS)/asrc_chip_slow.lib \
-	  $(FLOW_RESULTS)/asrc_chip_fast.lib $(HANDOFF)/
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/asrc_chip.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/asrc_chip.spef
-	cp constraints/asrc_chip.sdc $(HANDOFF)/asrc_chip.sdc
+	  $(FLOW_RESULTS)/asrc_chip_typ.lib $(FLOW_RESULTS)/asrc_chip_fast.lib $(HANDOFF)/
+	$(PYTHON_EXE) scripts/handoff_readback.py $(HANDOFF) --work $(FLOW_WORK)/handoff_readback \
+	  --jobs $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Own checks beside sign-off
