@@ -175,10 +175,10 @@ high while the chip mutes and after ``rst_n``.
 takes every reset straight from ``rst_n``, turns the output drivers of
 ``elem_out[23:16]`` off to use them as the scan inputs of chains 7 to 0, and
 puts the scan outputs of chains 7 to 0 on ``elem_out[7:0]``. ``scan_en`` = 1
-shifts the chains, at up to 25 MHz. The tester drives the scan inputs
-between 5 and 15 ns after a rising ``core_clk`` edge, and the scan outputs
-are valid 15 ns before the next one. ``test_mode`` is 0 in normal operation
-and is changed only while ``rst_n`` is low.
+shifts the chains, at up to 25 MHz. The tester changes the scan inputs and
+``scan_en`` between 1 and 12 ns after a rising ``core_clk`` edge, and the
+scan outputs are valid 12 ns before the next one. ``test_mode`` is 0 in
+normal operation and is changed only while ``rst_n`` is low.
 
 6 Registers
 ===========
