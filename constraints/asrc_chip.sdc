@@ -255,6 +255,18 @@ if {$mode eq "shift"} {
   set_output_delay -clock core_clk -min 0.0  $shift_outputs
 }
 
+# The capture view times the tester's data inputs against scan_clk for hold,
+# so that their 1 ns hold in shift mode is repaired by delay at the input
+# pads rather than left to the clock insertion delay. Their setup is judged
+# in shift mode itself, since the 30 ns readback bound on the element ports
+# would otherwise hold scan data to it as well.
+if {$capture_view} {
+  set tester_inputs [get_ports {tdm_fsync tdm_sdata spi_mosi scan_en elem_out[16] elem_out[17]
+                                elem_out[18] elem_out[19] elem_out[20] elem_out[21]
+                                elem_out[22] elem_out[23]}]
+  set_input_delay -clock scan_clk -min 1.0 -add_delay $tester_inputs
+}
+
 # ------------------------------------------------------------------------------
 # Reset and test controls
 # ------------------------------------------------------------------------------

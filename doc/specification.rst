@@ -741,18 +741,55 @@ and south cross them, on Metal5 or through the gap. Rows 2 and 3 have a channel 
 their macros, which needs 2 x 702.83 + 130 + 2 x 20 = 1,575.7 um. These
 channels carry the bank data from the outer bands to the engine.
 
-The band between rows 1 and 2 holds the capture flops and collars of banks 0
-and 1 and the register bank. The lane band between rows 2 and 3 takes 48% of
-the core height left by the macros (about 500 um in the planned core and
-578 um in the first synthesized one). It holds the four lanes,
-each beside its own history macro, with ``coef_engine``, ``frame_ctrl`` and
-``mbist_ctrl`` at its centre. The band between rows 3 and 4 holds banks 2
-and 3 and the MCLK back end, near the south and east element pads. TDM, SPI
-and the tracker sit at the west side, by their pads. Each macro has a
-placement keep-out of 20 um, clipped to the core, and the channels get soft
-placement blockages where global routing shows congestion. Macro origins
-snap to the site and row grid. The collars and capture flops are placed
-first, at the macro pin edges, because BIST and scan wiring meet there.
+The height between the macro rows is shared out by the cell area that each
+band holds (section 8.1.1). The lane band between rows 2 and 3 takes 40% of
+it and holds the four lanes (59,000 um2 each), each beside its own history
+macro, with ``coef_engine``, ``frame_ctrl``, ``mbist_ctrl``,
+``hist_writer`` and ``result_buffer`` (110,000 um2) in a column at its
+centre, on the channel between the history macros. The south band between
+rows 3 and 4 takes 36% and holds banks 2 and 3 and the MCLK back end
+(``hb_interp``, ``cic_interp``, the noise shapers, DWA and ``frame_timer``,
+358,000 um2), near the south and east element pads. The north band between
+rows 1 and 2 takes the remaining 24% and holds banks 0 and 1, with the
+tracker, TDM receiver, SPI and register bank (80,000 um2) in its west half,
+by their pads. The back end is more than twice the plan's estimate, which is
+why the south band is wider than the north one.
+
+Each unit has a band, listed below, which ``flow/unit_bands.tcl`` derives
+from the macro positions and stores on the floorplan. The SRAM wrappers,
+which hold the collars and the capture flops, get a 40 um strip at their
+macro's pin edge, outside its 20 um keep-out. The centre column is as wide
+as its units need at 55% fill of the lane band's height. It reaches up
+through the channel between ``u_hist0`` and ``u_hist1`` to the north band,
+because the bank data of ``u_coef0`` and ``u_coef1``, the tracker and the
+registers draw the engine and frame control there (runs P4 and P5).
+
+==========================  ===============================================  ====
+Unit                        Band                                             Fill
+==========================  ===============================================  ====
+``u_coef0`` to ``u_coef3``  40 um strip at the macro's pin edge              0.22
+``u_hist0`` to ``u_hist3``  40 um strip at the macro's pin edge              0.29
+lane c                      quarter of the lane band beside ``u_hist``\ c    0.57
+centre units                centre column, up through the row 2 channel      0.34
+MCLK back end               south band above the wrapper strips              0.60
+west units                  west half of the north band                      0.45
+==========================  ===============================================  ====
+
+Cells are found by hierarchy. Kept modules are found by their path, and
+modules that synthesis merges into ``asrc_core`` by the prefix that their
+registers keep, while their gates take the unit of the registers they
+connect to. The capture flops of every SRAM are fixed first, in the three
+rows nearest the macro's pin edge and centred on the DOUT pin that drives
+them. Global placement then starts with every cell of a unit at a random
+point of its band (``flow/unit_placement.tcl``) rather than at the core
+centre. Its timing and routability passes are off, because their net
+weights and cell inflation pulled the back end into the lane band (run P4),
+and timing is repaired after placement. The placer's own fence regions were tried
+first and diverged, because they count every macro in the core as fixed
+area inside each region. The floorplan check fails when fewer than 60% of a
+unit's named cells lie within 20 um of its band. Each macro has a placement
+keep-out of 20 um, clipped to the core, and macro origins snap to the site
+and row grid.
 
 Standard cells use rows of 3.78 um on a 0.48 um site, 492 rows in the first
 synthesized core, where the cells fill about 44% of the area that the macros
@@ -768,6 +805,16 @@ other for shift mode. ``elem_clk`` is the MCLK pad clock forwarded to its
 output pad, and the element outputs are timed against it at the pins. Hold at
 those pins is met by delay on the data outputs.
 
+The trees are built by the flow's tree builder from the placed sinks, with
+leaf clusters of at most eight registers within 60 um and trunk buffers every
+100 um, so the kit's fanout limit of 8 holds on every clock net. A builder of
+the project's own, with a repeated trunk from each pad and a subtree behind
+every clock gate, met the budgets below on placement estimates, but in the
+capture view it put the MCLK registers 3 ns behind the core_clk registers
+through the test multiplexers, and hold repair then stretched the
+configuration crossings past their bound (run P5, ``runs/p5_placement.rst``).
+It is not used.
+
 The element output registers load once every four MCLK cycles, but timing
 does not see that enable, so every MCLK edge is checked. Setup has a whole
 MCLK period against the 18 ns output budget.
@@ -775,13 +822,79 @@ MCLK period against the 18 ns output budget.
 The SRAM inputs need 0.82 to 0.97 ns of hold at the slow corner and about
 0.4 ns at the fast corner, against about 0.3 ns from clock to output of the
 registers that drive them. The SRAM clock pins are therefore clocked earlier
-than those registers, by a shallow tree of their own, so that the data stay
+than those registers, on a shallow tree of their own, so that the data stay
 at the pins for the hold time after the SRAM's edge without delay cells at
 the pin edges. The paths into the SRAM give up that time (the address and
 data paths have several nanoseconds to spare), and the read path into the
 capture flops, which stay on the register tree, gains it. A later SRAM clock
 would work the other way: in a trial it left 1.77 ns of hold to repair at
 the SRAM data pins.
+
+9.1 Budgets
+-----------
+
+Each tree is held to an insertion delay (the latest register arrival after
+the clock pad's edge) and a skew (the spread of register arrivals), both at
+the slow corner without derates. Scan lockup latches, clocked on the falling
+edge, are left out. The budgets follow from the slack that each figure costs.
+
+core_clk
+  The SRAM read path takes 7.15 ns of the 8.43 ns that the 3% uncertainty
+  leaves, so 1.28 ns remain. A tree costs a core_clk path its skew plus
+  about 10% of its insertion delay, because the 5% early and late derates
+  act on the two clock branches. Half of the margin is given to the tree:
+  0.35 ns of skew and 2.8 ns of insertion, 0.63 ns in all.
+
+SRAM lead
+  The SRAM clock pins lead the mean register arrival by 0.8 to 1.5 ns. The
+  lower end covers the 0.97 ns input hold less 0.3 ns from clock to output,
+  with the hold uncertainty and some margin. The upper end leaves the SRAM
+  address and data paths at least 2.9 ns of their 4.4 ns spare. The lead
+  also sets a floor of about 2.3 ns under the core_clk insertion, because
+  the farthest SRAM is 2.5 mm of wire from the pad.
+
+mclk
+  The element outputs have 21.5 ns after the 18 ns output budget and the
+  uncertainty, against about 7.7 ns from clock to the pad less the 5.0 ns
+  that the forwarded clock itself takes, so their setup does not bind and
+  their hold gains from insertion. In shift mode the mclk registers are
+  clocked from core_clk through the test multiplexer, and registers on port
+  paths must stay within 1.2 ns of the mean arrival. The mclk budget of
+  3.0 ns keeps both trees inside that window. The skew of 0.4 ns is about
+  twice the fastest clock to output at the fast corner, beyond which shift
+  registers need hold delay.
+
+tdm_bclk
+  The TDM inputs change 2 ns after the edge at the earliest and reach the
+  first register 0.52 ns later at the slow corner, where its hold time is
+  -0.24 ns. Hold is met without delay cells while the insertion stays below
+  2.71 ns, and the budget keeps 0.1 ns of that. Insertion only adds to the
+  setup slack of the 16 ns input budget.
+
+spi_sclk
+  The SPI inputs have no minimum delay, so ``spi_mosi`` needs hold delay
+  in any case, about one nanosecond for each nanosecond of insertion. The
+  45 ns input and 50 ns output budgets leave over 40 ns at 100 ns. A budget
+  of 2.5 ns keeps that delay to about two delay cells and the tree inside
+  the shift-mode window.
+
+The budgets are listed below. The skew of the two slower interfaces is held
+near the fastest clock to output at the slow corner, so that their shift
+registers need no hold delay.
+
+==========  ===========  ==============  =========
+Clock       Period (ns)  Insertion (ns)  Skew (ns)
+==========  ===========  ==============  =========
+core_clk    8.695        2.8             0.35
+mclk        40.69        3.0             0.40
+tdm_bclk    40.69        2.6             0.30
+spi_sclk    100          2.5             0.30
+==========  ===========  ==============  =========
+
+The slew at every clock pin is held to 150 ps. The check reads it at the
+slow corner, where it is 9 to 60% higher than at the typical corner of the
+sign-off limit. ``make clock-trees`` judges all of these on the routed
+database.
 
 10 Power grid
 =============

@@ -48,7 +48,12 @@ export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(nam
 export ADDITIONAL_TYP_LIBS  = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
 export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
 
-export CORNERS = slow fast
+export CORNERS = slow typ fast
+
+# Wire parasitics fitted to the extraction of a routed run, with sign-off's
+# capacitance scale at each corner, so that placement and global route
+# estimate what detailed routing gives.
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/set_rc.tcl
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -71,6 +76,17 @@ export DONT_BUFFER_PORTS       = 1
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.70
+
+# Domain resets get a buffered tree before repair_design
+export PRE_RESIZE_TCL         = $(PROJECT_ROOT)/flow/reset_tree.tcl
+
+# Global placement starts from each unit spread over its band, not from the
+# core centre. Its timing and routability passes are off, because their
+# reweighting and cell inflation pulled the back end into the lane band and
+# lanes across the history macros. Timing is repaired after placement.
+export PRE_GLOBAL_PLACE_TCL   = $(PROJECT_ROOT)/flow/unit_placement.tcl
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS            = 8
 
@@ -79,15 +95,15 @@ export SCAN_CHAINS            = 8
 # ------------------------------------------------------------------------------
 
 # The kit's fanout limit of 8 holds for clock nets too, so leaf clusters take
-# eight sinks and the trunk is buffered every 100 um.
+# eight sinks and the trunk is buffered every 100 um. The tree builder gives
+# the SRAM clock pins a shallow tree of their own, about 1 ns ahead of the
+# registers that drive the SRAM inputs, which is the direction that covers
+# the macros' input hold.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 100
 
 # Repair runs in the hook, after the SDC is read again on the built tree.
-# The tree builder gives the SRAM clock pins a shallow tree of their own,
-# about 1 ns ahead of the registers that drive the SRAM inputs, which is the
-# direction that covers the macros' input hold.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 

@@ -41,13 +41,15 @@ set hist_h [expr {[$hist_master getHeight] / double($dbu)}]
 
 # Four rows from north to south with every pin edge facing the logic. The
 # outer rows sit on the core edge with 40 um between their macros; the
-# inner rows leave a 130 um channel for the bank data. The lane band between
-# the inner rows takes 48% of the height left by the macros.
+# inner rows leave a 130 um channel for the bank data. The height left by
+# the macros is shared out by the cell area of the units in each band: the
+# lanes and the engine, the MCLK back end, and the west units.
 set coef_gap    40.0
 set hist_gap    130.0
 set free_height [expr {$core_h - 2 * $coef_h - 2 * $hist_h}]
-set lane_band   [expr {0.48 * $free_height}]
-set outer_band  [expr {($free_height - $lane_band) / 2}]
+set lane_band   [expr {0.40 * $free_height}]
+set south_band  [expr {0.36 * $free_height}]
+set north_band  [expr {$free_height - $lane_band - $south_band}]
 
 set coef_x0 [expr {$core_x0 + ($core_w - 2 * $coef_w - $coef_gap) / 2}]
 set coef_x1 [expr {$coef_x0 + $coef_w + $coef_gap}]
@@ -55,8 +57,8 @@ set hist_x0 [expr {$core_x0 + ($core_w - 2 * $hist_w - $hist_gap) / 2}]
 set hist_x1 [expr {$hist_x0 + $hist_w + $hist_gap}]
 
 set row1_y [expr {$core_y1 - $coef_h}]
-set row2_y [expr {$row1_y - $outer_band - $hist_h}]
-set row3_y [expr {$core_y0 + $coef_h + $outer_band}]
+set row2_y [expr {$row1_y - $north_band - $hist_h}]
+set row3_y [expr {$core_y0 + $coef_h + $south_band}]
 set row4_y $core_y0
 
 set plan [list \
@@ -109,3 +111,9 @@ dict for {name inst} $macros {
 # scan_replace stops on a database that already holds the grid.
 set_dft_config -max_chains $::env(SCAN_CHAINS) -clock_mixing clock_mix
 scan_replace
+
+# ------------------------------------------------------------------------------
+# Unit regions
+# ------------------------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/unit_bands.tcl

@@ -13,6 +13,8 @@ import sys
 
 import odb
 
+from units import UNITS, unit_of
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 TARGET_UTILIZATION = 56.0
@@ -21,6 +23,8 @@ HALO_UM = 20.0
 COEF_GAP_UM = 40.0
 HIST_CHANNEL_UM = 130.0
 CHAIN_COUNT = 8
+UNIT_MARGIN_UM = 20.0
+UNIT_INSIDE = 0.60
 CHAIN_SPREAD = 0.05
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = ["TopMetal1", "TopMetal2"]
@@ -176,6 +180,52 @@ def check_halo_cells(block):
 def check_placed(block):
     unplaced = [i.getName() for i in block.getInsts() if not i.isPlaced()]
     report("all_placed", not unplaced, f"{len(unplaced)} instances unplaced")
+
+
+# ------------------------------------------------------------------------------
+# Units in their bands
+# ------------------------------------------------------------------------------
+
+# Bands are written by the floorplan stage as block properties.
+def unit_bands(block):
+    bands = {}
+    for label in UNITS:
+        prop = odb.dbStringProperty_find(block, "unit_band_" + label)
+        if prop is not None:
+            bands[label] = tuple(float(v) for v in prop.getValue().split())
+    return bands
+
+
+def check_units(floorplan, placed):
+    bands = unit_bands(floorplan)
+    wanted = set(UNITS)
+    missing = sorted(wanted - set(bands))
+    report("unit_bands", not missing, f"{len(bands)} unit bands on the floorplan"
+           + (f", missing {' '.join(missing)}" if missing else ""))
+    if missing:
+        return
+
+    counts = {label: [0, 0] for label in bands}
+    for inst in placed.getInsts():
+        if not inst.getMaster().isCore() or re.search(r"/_\d+_$", inst.getName()):
+            continue
+        label = unit_of(inst.getName())
+        if label is None or label not in bands:
+            continue
+        x0, y0, x1, y1 = box_um(placed, inst.getBBox())
+        bx0, by0, bx1, by1 = bands[label]
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        inside = (bx0 - UNIT_MARGIN_UM <= x <= bx1 + UNIT_MARGIN_UM and
+                  by0 - UNIT_MARGIN_UM <= y <= by1 + UNIT_MARGIN_UM)
+        counts[label][0] += inside
+        counts[label][1] += 1
+
+    for label in sorted(counts):
+        inside, total = counts[label]
+        share = inside / total if total else 0.0
+        report(f"unit_{label}", total > 0 and share >= UNIT_INSIDE,
+               f"{inside} of {total} named cells ({100 * share:.1f}%) within {UNIT_MARGIN_UM:.0f} um "
+               f"of band {' '.join(f'{v:.0f}' for v in bands[label])}")
 
 
 # ------------------------------------------------------------------------------
@@ -366,6 +416,7 @@ placed = load(sys.argv[2])
 check_placed(placed)
 check_halo_cells(placed)
 check_scan(placed)
+check_units(floorplan, placed)
 
 print(f"{len(failures)} of the checks failed" if failures else "all checks passed")
 sys.exit(1 if failures else 0)

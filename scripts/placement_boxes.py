@@ -8,14 +8,7 @@ import sys
 
 import odb
 
-UNITS = [
-    ("lane",   r"g_lane"),
-    ("engine", r"u_coef_engine|u_frame_ctrl|u_result_buffer|u_hist_writer"),
-    ("mbist",  r"u_mbist"),
-    ("back",   r"u_hb|u_cic|u_shaper|u_dwa|u_frame_timer|u_tracker"),
-    ("west",   r"u_tdm|u_spi|u_regs"),
-    ("sram",   r"u_coef\d|u_hist\d"),
-]
+from units import unit_of
 
 database = odb.read_db(odb.dbDatabase.create(), sys.argv[1])
 block = database.getChip().getBlock()
@@ -38,9 +31,6 @@ with open(sys.argv[2], "w") as out:
         elif not master.isCore():
             kind = "pad"
         else:
-            kind = "other"
-            for unit, pattern in UNITS:
-                if re.search(pattern, inst.getName()):
-                    kind = unit
-                    break
+            kind = unit_of(inst.getName()) or "other"
+            kind = re.sub(r"(coef|hist)\d", r"\1", kind)
         out.write(f"{kind} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")

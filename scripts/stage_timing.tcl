@@ -1,8 +1,8 @@
 # ==============================================================================
 # stage_timing.tcl: one corner's timing of a database after the clock tree
 # ==============================================================================
-# Run as: DB=4_cts.odb CORNER=slow|fast [MODE=func|shift|mbist] [SPEF=file]
-#         openroad -exit scripts/stage_timing.tcl
+# Run as: DB=4_cts.odb CORNER=slow|typ|fast [MODE=func|shift|mbist]
+#         [SPEF=file | ESTIMATE=placement|global_routing] openroad -exit scripts/stage_timing.tcl
 # One corner per session, because a forwarded clock's latency mixes corners
 # when several are loaded.
 
@@ -15,6 +15,10 @@ switch $corner {
   slow {
     set cells {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C}
     set sram_corner slow_1p08V_125C
+  }
+  typ {
+    set cells {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C}
+    set sram_corner typ_1p20V_25C
   }
   fast {
     set cells {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C}
@@ -38,9 +42,11 @@ if {[info exists ::env(MODE)]} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/asrc_chip.sdc
-source $platform/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/set_rc.tcl
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
+} elseif {[info exists ::env(ESTIMATE)]} {
+  estimate_parasitics -$::env(ESTIMATE)
 } else {
   estimate_parasitics -placement
 }
