@@ -192,3 +192,51 @@ S4       medium    With BCLK stopped the position kept moving    The tracker's 2
                    it, but not in fixed-ratio mode with rs_en =
                    0 or the core held.
 =======  ========  ============================================  ============================================  ==================================
+
+3 Implementation review
+=======================
+
+The routed chip of run R2 was read against the plan, and each fault below
+was shown by a failing case in its reports. The fixes went into the flow
+and were judged at placement or global route before the next routed run.
+
+=======  ========  ============================================  ============================================  ==================================
+Finding  Severity  Failing case                                  Fix or reason                                 Covered by
+=======  ========  ============================================  ============================================  ==================================
+I1       high      Placement ignored the data flow. Lane 1 lay   Every unit has a band from the macro rows,    Runs P4 and R3, and the floorplan
+                   on both sides of u_hist1, its multiplier      global placement starts from the bands, and   check on the placed and the routed
+                   nets ran around the macro at 240 to 300 fF,   the capture flops are fixed at their pins.    database (fails on R2's placement,
+                   and slow-corner setup missed by 2.644 ns.     The floorplan check fails a unit that         9 of 15 units outside their band).
+                                                                 leaves its band.
+
+I2       high      Global route read +0.09 ns (-0.41 ns on its   Layer RC fitted to the extraction, with       Run E1: -2.458 ns at global route
+                   saved database) where the routed chip read    sign-off's corner scale, in                   against -2.644 ns at sign-off on
+                   -2.644 ns. Metal5 capacitance was half the    flow/set_rc.tcl.                              R2's layout.
+                   extracted value and via resistance a tenth.
+
+I3       medium    Clock trees were 16 to 19 levels deep, with   Budgets per clock in specification section    make clock-trees on each routed
+                   0.848 ns of core_clk skew, and SPI and SRAM   9.1, checked by make clock-trees. An own      run. The budgets and the slew
+                   leaf nets ran 455 ps of slew after routing.   tree builder met them on estimates but broke  limit are missed by the stock
+                                                                 test-mode hold (run P5) and is not used.      trees and listed.
+
+I4       high      Hold was repaired at two corners, so SRAM     The flow repairs at the slow, typical and     Sign-off hold in every mode and
+                   pins missed by 0.017 ns at typical, and the   fast corners, and its capture view times the  corner, run R3.
+                   tester inputs missed shift-mode hold by 1.63  tester inputs against scan_clk for hold.
+                   ns because no view timed them.
+
+I5       high      A reset-source gate drove its reset through   flow/reset_tree.tcl builds a buffered tree    Run P5 (+4.3 ns recovery after the
+                   a chain of small buffers, 5.0 ns of slew in   under each domain reset before repair.        tree) and sign-off electrical and
+                   R2 and -0.82 ns of recovery in P4.                                                          slack, run R3.
+
+I6       medium    The element ports were counted at the 1.2 pF  The ports are inouts and need a board         Listed in signoff/pending with the
+                   limit of the board driver that the SDC puts   driver, so the port items stay. The           extrapolated delay (+0.05 ns) and
+                   on every inout, and the bidirectional and     bidirectional and tristate pads have no       the output slack that remains.
+                   tristate pads' tables end at 10 pF.           larger table in the kit.
+
+I7       medium    No check showed that every SRAM's read data   scripts/sram_capture_check.py, run by make    make sram-capture, passing on R2
+                   is captured directly in flops.                signoff.                                      and failing on a copy with one
+                                                                                                               inverter.
+
+I8       low       The plan's 32,000 cells were 48,765 after     Table of cells by unit in specification       Specification section 8.1.1.
+                   synthesis, with no breakdown.                 section 8.1.1, from synthesis.
+=======  ========  ============================================  ============================================  ==================================

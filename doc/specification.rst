@@ -812,7 +812,7 @@ the project's own, with a repeated trunk from each pad and a subtree behind
 every clock gate, met the budgets below on placement estimates, but in the
 capture view it put the MCLK registers 3 ns behind the core_clk registers
 through the test multiplexers, and hold repair then stretched the
-configuration crossings past their bound (run P5, ``runs/p5_placement.rst``).
+configuration crossings past their bound (run P5, ``runs/p4_unit_placement.rst``).
 It is not used.
 
 The element output registers load once every four MCLK cycles, but timing

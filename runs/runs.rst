@@ -24,6 +24,9 @@ S3    7fd46e0  8         synthesis    n/r        n/r       n/r       n/r    n/r 
 C1    47fd84b  4         clock tree   +0.17      0         +0.02     n/r    n/r       n/r           48,593
 R1    caabbc6  4         routed       -2.64      -19.3     -1.63     0      0         1,976,879     48,765
 R2    cfb01eb  4         sign-off     -2.64      -19.3     -1.63     0      0         1,976,879     48,765
+E1    cfb01eb  4         estimate     -2.46      -20.2     -0.10     0      n/r       1,976,879     48,765
+P4    (tree)   4         routed       -0.35      -0.83     -0.02     0      0         n/r           48,765
+P5    (tree)   4         clock tree   -3.97      -51.5     -1.50     n/r    n/r       n/r           48,765
 ====  =======  ========  ===========  =========  ========  ========  =====  ========  ============  ======
 
 n/r: not reached by that run. P1 ran on a working tree between commits
@@ -38,6 +41,14 @@ come from a sign-off run of the layout checks on its database. R2 is
 ``make signoff`` from a clean checkout; its flow stages gave the same
 databases as R1's, stage for stage (``runs/r2_signoff.rst``). TNS is the
 slow-corner setup total in func mode.
+
+E1 re-timed R2's global-route database (stage: estimate) with the fitted wire parasitics of
+``flow/set_rc.tcl`` (``runs/e1_parasitics.rst``). P4 and P5 ran on the working
+tree of commit 3894767 with the units placed in their bands
+(``runs/p4_unit_placement.rst``). Their figures are the flow's own, one
+corner a session: P4 on its routed database and extraction (func mode; its
+one setup miss is the reset recovery path), P5 after the tree with
+placement parasitics, where its own clock tree left test-mode hold misses.
 
 The RTL is frozen at commit ad1a7b2, the RTL of runs R1 and R2. A later
 RTL change needs a reason from a report, a review finding or a failing
