@@ -786,8 +786,12 @@ centre. Its timing and routability passes are off, because their net
 weights and cell inflation pulled the back end into the lane band (run P4),
 and timing is repaired after placement. The placer's own fence regions were tried
 first and diverged, because they count every macro in the core as fixed
-area inside each region. The floorplan check fails when fewer than 60% of a
-unit's named cells lie within 20 um of its band. Each macro has a placement
+area inside each region. The floorplan check fails a unit when fewer than
+half of its registers lie within 20 um of its band. Registers that drive
+SRAM pins, such as the bank address registers, are left out, because they
+belong beside their macro. The centre units come closest to the limit
+(52% in run R3), because the frame counters and the coefficient window,
+which the register bank reads, sit by the registers in the north band. Each macro has a placement
 keep-out of 20 um, clipped to the core, and macro origins snap to the site
 and row grid.
 

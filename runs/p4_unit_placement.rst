@@ -55,15 +55,17 @@ hold, fast                             -0.072 ns        -0.02 ns
 hold, typical                          -0.017 ns        +0.05 ns
 routed wire                            3.39 m           3.10 m
 router violations                      0                0
-units within their band (60% rule)     6 of 15          14 of 15
+units within their band               6 of 15          14 of 15
 =====================================  ===============  ==================
 
 The one unit outside its band in P4 was the centre column. The engine and
 frame control settled at its north end, in the channel between ``u_hist0``
-and ``u_hist1`` (19% of their named cells inside the band), drawn by the
+and ``u_hist1`` (37% of their registers inside the band), drawn by the
 bank data of ``u_coef0`` and ``u_coef1``, the tracker and the registers.
-P5, with the capture flops fixed at both coefficient rows, gave the same
-(18%). The band now reaches up through that channel.
+P5, with the capture flops fixed at both coefficient rows, gave the same.
+The band now reaches up through that channel. The band check counts
+registers only, leaves out those that drive SRAM pins, and fails a unit
+with fewer than half of its registers within 20 um of its band.
 
 The only setup miss left in P4 was the recovery path of ``rst_core_n``,
 which repair_design had built as a chain of nine buf_1 and buf_2 cells
