@@ -329,16 +329,20 @@ if {$mode ne "shift"} {
   # is held in soft reset, which it leaves through its reset synchronizer at
   # least two MCLK cycles after the write, so these words are bounded by one
   # MCLK period rather than by the core_clk period of the other crossings.
-  set static_words {}
-  foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*df*" *u_regs*] {
-    if {[regexp {u_regs[./](ratio|loop_config|ctrl_q\\?\[4\\?\])} [get_full_name $cell]]} {
-      lappend static_words $cell
+  # The flow's view takes the bound once the tree is built, because the scan
+  # flop swap after the floorplan replaces the registers it names.
+  if {$mode ne "impl" || $tree_built} {
+    set static_words {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*df*" *u_regs*] {
+      if {[regexp {u_regs[./](ratio|loop_config|ctrl_q\\?\[4\\?\])} [get_full_name $cell]]} {
+        lappend static_words $cell
+      }
     }
+    if {[llength $static_words] != 41} {
+      error "asrc_chip.sdc: [llength $static_words] static configuration registers found, 41 expected"
+    }
+    set_max_delay $mclk_period -ignore_clock_latency -from $static_words -to [get_clocks mclk]
   }
-  if {[llength $static_words] != 41} {
-    error "asrc_chip.sdc: [llength $static_words] static configuration registers found, 41 expected"
-  }
-  set_max_delay $mclk_period -ignore_clock_latency -from $static_words -to [get_clocks mclk]
 }
 
 # ------------------------------------------------------------------------------
