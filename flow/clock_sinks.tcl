@@ -2,11 +2,12 @@
 # clock_sinks.tcl: a buffer of its own for each slow clock pin
 # ==============================================================================
 
-# The tree builder leaves some sinks on upper levels of its trees and gives
-# the SRAM clock pins long leaf wires, so their edges reach 0.2 to 0.45 ns
-# where a leaf gives 0.05 to 0.1 ns. Each clock pin whose estimated edge at
-# the slow corner is above the limit below gets a buffer beside it, which
-# adds about 0.1 ns of latency to that pin alone.
+# The tree builder leaves some registers on upper levels of its trees, so
+# their edges reach 0.15 to 0.26 ns where a leaf gives 0.05 to 0.1 ns. Each
+# register clock pin whose estimated edge at the slow corner is above the
+# limit below gets a buffer beside it, which adds about 0.1 ns of latency to
+# that pin alone. The SRAM clock pins are left as they are: a buffer there
+# made them late instead of early and broke the SRAM input hold by 0.5 ns.
 
 set slew_limit  0.12
 set sink_buffer sg13g2_buf_8
@@ -14,9 +15,7 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
 estimate_parasitics -placement
 
-set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
-set sinks [concat [all_registers -clock_pins] \
-                  [get_pins -of_objects $srams -filter "name =~ *CLK"]]
+set sinks [all_registers -clock_pins]
 set count 0
 foreach pin $sinks {
   if {[get_property $pin slew_max_rise] <= $slew_limit} {
