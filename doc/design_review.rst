@@ -203,7 +203,7 @@ and were judged at placement or global route before the next routed run.
 =======  ========  ============================================  ============================================  ==================================
 Finding  Severity  Failing case                                  Fix or reason                                 Covered by
 =======  ========  ============================================  ============================================  ==================================
-I1       high      Placement ignored the data flow. Lane 1 lay   Every unit has a band from the macro rows,    Runs P4 and R3, and the floorplan
+I1       high      Placement ignored the data flow. Lane 1 lay   Every unit has a band from the macro rows,    Runs P4 and R5, and the floorplan
                    on both sides of u_hist1, its multiplier      global placement starts from the bands, and   check on the placed and the routed
                    nets ran around the macro at 240 to 300 fF,   the capture flops are fixed at their pins.    database (fails on R2's placement,
                    and slow-corner setup missed by 2.644 ns.     The floorplan check fails a unit that         9 of 15 units outside their band).
@@ -220,13 +220,14 @@ I3       medium    Clock trees were 16 to 19 levels deep, with   Budgets per clo
                                                                  test-mode hold (run P5) and is not used.      trees and listed.
 
 I4       high      Hold was repaired at two corners, so SRAM     The flow repairs at the slow, typical and     Sign-off hold in every mode and
-                   pins missed by 0.017 ns at typical, and the   fast corners, and its capture view times the  corner, run R3.
-                   tester inputs missed shift-mode hold by 1.63  tester inputs against scan_clk for hold.
-                   ns because no view timed them.
+                   pins missed by 0.017 ns at typical, and the   fast corners, and its capture view times the  corner: met in R3, and in R5 -0.017
+                   tester inputs missed shift-mode hold by 1.63  tester inputs against scan_clk for hold.      ns at three scan inputs and -0.095
+                   ns because no view timed them.                                                              ns at one scan enable, listed.
 
 I5       high      A reset-source gate drove its reset through   flow/reset_tree.tcl builds a buffered tree    Run P5 (+4.3 ns recovery after the
-                   a chain of small buffers, 5.0 ns of slew in   under each domain reset before repair.        tree) and sign-off electrical and
-                   R2 and -0.82 ns of recovery in P4.                                                          slack, run R3.
+                   a chain of small buffers, 5.0 ns of slew in   under each domain reset before repair.        tree), and sign-off in R3 and R5:
+                   R2 and -0.82 ns of recovery in P4. Routing    The repair stage on the routed database that  recovery met. 36 pins over slew
+                   lengthens other nets past their slew limit.   fixes the rest is not yet in the flow.        remain in R5, listed.
 
 I6       medium    The element ports were counted at the 1.2 pF  The ports are inouts and need a board         Listed in signoff/pending with the
                    limit of the board driver that the SDC puts   driver, so the port items stay. The           extrapolated delay (+0.05 ns) and

@@ -27,6 +27,9 @@ R2    cfb01eb  4         sign-off     -2.64      -19.3     -1.63     0      0   
 E1    cfb01eb  4         estimate     -2.46      -20.2     -0.10     0      n/r       1,976,879     48,765
 P4    (tree)   4         routed       -0.35      -0.83     -0.02     0      0         n/r           48,765
 P5    (tree)   4         clock tree   -3.97      -51.5     -1.50     n/r    n/r       n/r           48,765
+R3    e2ef746  4         sign-off     -0.67      -1.27     +0.01     0      0         1,021,300     48,765
+R4    9bc895c  4         glob. route  +0.18      0         -0.54     0      n/r       n/r           48,765
+R5    00425e4  4         sign-off     +0.49      0         -0.095    0      0         1,024,900     48,765
 ====  =======  ========  ===========  =========  ========  ========  =====  ========  ============  ======
 
 n/r: not reached by that run. P1 ran on a working tree between commits
@@ -49,6 +52,11 @@ tree of commit 3894767 with the units placed in their bands
 corner a session: P4 on its routed database and extraction (func mode; its
 one setup miss is the reset recovery path), P5 after the tree with
 placement parasitics, where its own clock tree left test-mode hold misses.
+R3 and R5 are ``make signoff`` from clean checkouts, and R4 was stopped in
+detailed routing, with its figures from global route (``runs/r5_signoff.rst``).
+From R3 on, Design area is
+sign-off's cell area (standard cells with the tree and repair buffers,
+macros left out).
 
 The RTL is frozen at commit ad1a7b2, the RTL of runs R1 and R2. A later
 RTL change needs a reason from a report, a review finding or a failing
