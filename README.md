@@ -95,6 +95,16 @@ measured; bench figures come from the same run.
   scripted repair stage on the routed database is not yet written into
   `make signoff`.
 
+## Release 1.0
+
+Release 1.0 is this commit, tagged v1.0. Its design (RTL, constraints,
+flow and sign-off configuration) is that of commit 00425e4, which run R5
+built and judged from a clean checkout; the commits since change only the
+records, the documents and the lists that R5 renewed. The chip is **not
+signed off**: the release carries the misses listed above and in
+`signoff/pending`. `make handoff` built the hand-off views from R5's
+database and read each back (`doc/integration.rst`, section 6).
+
 ## RTL freeze
 
 The RTL is frozen at commit ad1a7b2. One change followed, from a failing
