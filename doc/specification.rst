@@ -817,7 +817,11 @@ every clock gate, met the budgets below on placement estimates, but in the
 capture view it put the MCLK registers 3 ns behind the core_clk registers
 through the test multiplexers, and hold repair then stretched the
 configuration crossings past their bound (run P5, ``runs/p4_unit_placement.rst``).
-It is not used.
+It is not used. After the tree, every register clock pin whose estimated
+edge is over 0.12 ns at the slow corner gets a buffer of its own
+(``flow/clock_sinks.tcl``), because the tree builder leaves some registers
+on upper levels of its trees. The SRAM clock pins are left out, since a
+buffer there makes them late and breaks their input hold (run R4).
 
 The element output registers load once every four MCLK cycles, but timing
 does not see that enable, so every MCLK edge is checked. Setup has a whole
