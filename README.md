@@ -151,7 +151,7 @@ package is missing.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | model/ | coefficient generator and bit-exact Python models |
-| tb/ | top-level self-checking bench, tb/pending |
+| tb/ | top-level self-checking bench |
 | tests/unit/ | unit benches against the models |
 | tests/cases/ | generated vectors and coefficient image, with their generators |
 | constraints/ | the SDC, one file read with the mode |
