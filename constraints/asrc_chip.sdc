@@ -255,11 +255,23 @@ if {$mode eq "shift"} {
   set_output_delay -clock core_clk -min 0.0  $shift_outputs
 }
 
+# The implementation view leaves scan_en free and times it as a tester
+# input on core_clk, so that its scan and clock gate enables are repaired.
+if {$mode eq "impl"} {
+  set_input_delay -clock core_clk -max 2.0 [get_ports scan_en]
+  set_input_delay -clock core_clk -min 2.0 [get_ports scan_en]
+  # scan_en changes only between 40 ns shift cycles, so its tree gets four
+  # core_clk periods to settle in every domain
+  set_max_delay [expr {4 * $core_period}] -from [get_ports scan_en]
+}
+
 # The capture view times the tester's data inputs against scan_clk for hold,
 # so that their 1 ns hold in shift mode is repaired by delay at the input
 # pads rather than left to the clock insertion delay. Their setup is judged
 # in shift mode itself, since the 30 ns readback bound on the element ports
 # would otherwise hold scan data to it as well.
+# The block comes after every other input delay on these ports, because
+# one set without -add_delay would remove the scan_clk arrival.
 if {$capture_view} {
   set tester_inputs [get_ports {tdm_fsync tdm_sdata spi_mosi scan_en elem_out[16] elem_out[17]
                                 elem_out[18] elem_out[19] elem_out[20] elem_out[21]
@@ -276,16 +288,6 @@ if {$capture_view} {
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 # No hold relation to any clock
 set_false_path -hold -from [get_ports rst_n]
-
-# The implementation view leaves scan_en free and times it as a tester
-# input on core_clk, so that its scan and clock gate enables are repaired.
-if {$mode eq "impl"} {
-  set_input_delay -clock core_clk -max 2.0 [get_ports scan_en]
-  set_input_delay -clock core_clk -min 2.0 [get_ports scan_en]
-  # scan_en changes only between 40 ns shift cycles, so its tree gets four
-  # core_clk periods to settle in every domain
-  set_max_delay [expr {4 * $core_period}] -from [get_ports scan_en]
-}
 
 # ------------------------------------------------------------------------------
 # Status outputs
