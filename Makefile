@@ -9,7 +9,7 @@ SIGNOFF  = signoff run $(CONFIG) -j $(THREADS)
 
 include flow/flow.mk
 
-.PHONY: test unit bench vectors early ci signoff picture picture-route gds handoff \
+.PHONY: test unit bench vectors early ci signoff picture picture-route eco gds handoff \
         scan-shift reset-xcheck clock-trees grid-current floorplan-final density sram-capture
 
 # ------------------------------------------------------------------------------
@@ -53,13 +53,37 @@ picture: place
 	$(PYTHON_EXE) scripts/layout_png.py $(FLOW_WORK)/placement_boxes.txt runs/layout_place.png
 
 # ------------------------------------------------------------------------------
+# Repair round on the routed database
+# ------------------------------------------------------------------------------
+
+# The round's database stands in for the fill step's in a flow variant of its
+# own, from which ORFS writes the final database, netlist, SPEF and GDS.
+FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/asrc_chip/eco
+ECO_WORK      = $(FLOW_WORK)/eco
+ECO_INPUTS    = $(FLOW_RESULTS)/5_route.odb flow/eco.tcl constraints/asrc_chip.sdc
+
+eco: route
+	$(MAKE) --no-print-directory $(FINAL_RESULTS)/6_final.odb
+
+$(FINAL_RESULTS)/6_final.odb: $(ECO_INPUTS)
+	mkdir -p $(FINAL_RESULTS) $(ECO_WORK)
+	ECO_INPUT=$(FLOW_RESULTS)/5_route.odb ECO_OUTPUT=$(FINAL_RESULTS)/6_1_fill.odb \
+	  ECO_WORK=$(ECO_WORK) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash flow/eco.tcl > $(ECO_WORK)/eco.log 2>&1 \
+	  || { tail -40 $(ECO_WORK)/eco.log; exit 1; }
+	grep '^eco ' $(ECO_WORK)/eco.log
+	cp $(FLOW_RESULTS)/5_route.sdc $(FINAL_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/5_route.sdc $(FINAL_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# ------------------------------------------------------------------------------
 # GDS with seal ring and fill
 # ------------------------------------------------------------------------------
 
-FINAL_GDS = $(FLOW_RESULTS)/6_final_filled.gds
+FINAL_GDS = $(FINAL_RESULTS)/6_final_filled.gds
 
-gds: finish
-	$(PYTHON_EXE) scripts/finish_gds.py $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS) \
+gds: eco
+	$(PYTHON_EXE) scripts/finish_gds.py $(FINAL_RESULTS)/6_final.gds $(FINAL_GDS) \
 	  --work build/gds --threads 3 --no-check
 
 # ------------------------------------------------------------------------------
@@ -67,7 +91,7 @@ gds: finish
 # ------------------------------------------------------------------------------
 
 HANDOFF = build/handoff
-HANDOFF_VIEWS = DB=$(FLOW_RESULTS)/6_final.odb OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
+HANDOFF_VIEWS = DB=$(FINAL_RESULTS)/6_final.odb OUT=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) \
   openroad -exit -no_splash -threads $(THREADS) scripts/handoff_views.tcl
 
 # Each corner's timing model is written in a session of its own, because
@@ -75,16 +99,16 @@ HANDOFF_VIEWS = DB=$(FLOW_RESULTS)/6_final.odb OUT=$(HANDOFF) FLOW_HOME=$(FLOW_H
 # The netlist is written from the database with its antenna diodes, which
 # the SPEF lists and the flow's own netlist leaves out.
 handoff: gds
-	$(ORFS) generate_abstract CORNERS=slow
-	$(ORFS) generate_abstract CORNERS=typ
-	$(ORFS) generate_abstract CORNERS=fast
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=typ
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	VIEW=parasitics $(HANDOFF_VIEWS)
 	for mode in func shift mbist; do VIEW=$$mode $(HANDOFF_VIEWS) || exit 1; done
 	cp $(FINAL_GDS) $(HANDOFF)/asrc_chip.gds
-	cp $(FLOW_RESULTS)/asrc_chip.lef $(FLOW_RESULTS)/asrc_chip_slow.lib \
-	  $(FLOW_RESULTS)/asrc_chip_typ.lib $(FLOW_RESULTS)/asrc_chip_fast.lib $(HANDOFF)/
+	cp $(FINAL_RESULTS)/asrc_chip.lef $(FINAL_RESULTS)/asrc_chip_slow.lib \
+	  $(FINAL_RESULTS)/asrc_chip_typ.lib $(FINAL_RESULTS)/asrc_chip_fast.lib $(HANDOFF)/
 	$(PYTHON_EXE) scripts/handoff_readback.py $(HANDOFF) --work $(FLOW_WORK)/handoff_readback \
 	  --jobs $(THREADS)
 
@@ -93,14 +117,14 @@ handoff: gds
 # ------------------------------------------------------------------------------
 
 scan-shift:
-	$(PYTHON_EXE) scripts/scan_shift_sim.py $(FLOW_RESULTS)/6_final.odb
+	$(PYTHON_EXE) scripts/scan_shift_sim.py $(FINAL_RESULTS)/6_final.odb
 
 reset-xcheck:
 	$(PYTHON_EXE) scripts/reset_xcheck.py
 
 clock-trees:
 	status=0; for corner in slow fast; do \
-	  DB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=$$corner \
+	  DB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef CORNER=$$corner \
 	  OUT=$(FLOW_WORK)/clock_trees_$$corner.rst FLOW_HOME=$(FLOW_HOME) \
 	  openroad -threads 2 -exit -no_splash scripts/clock_tree_report.tcl || status=1; \
 	done; exit $$status
@@ -112,11 +136,11 @@ density:
 	$(PYTHON_EXE) scripts/check_density.py $(FINAL_GDS) build/gds/density --threads 3
 
 sram-capture:
-	openroad -exit -no_splash -python scripts/sram_capture_check.py $(FLOW_RESULTS)/6_final.odb
+	openroad -exit -no_splash -python scripts/sram_capture_check.py $(FINAL_RESULTS)/6_final.odb
 
 floorplan-final:
 	openroad -exit -no_splash -python scripts/check_floorplan.py \
-	  $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/6_final.odb
+	  $(FLOW_RESULTS)/2_floorplan.odb $(FINAL_RESULTS)/6_final.odb
 
 OWN_CHECKS = scan-shift reset-xcheck clock-trees grid-current floorplan-final density sram-capture
 

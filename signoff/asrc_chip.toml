@@ -8,8 +8,8 @@ patience = 6
 
 [files]
 synth = "build/flow/lanes4/results/ihp-sg13g2/asrc_chip/base/1_2_yosys.v"
-odb   = "build/flow/lanes4/results/ihp-sg13g2/asrc_chip/base/6_final.odb"
-gds   = "build/flow/lanes4/results/ihp-sg13g2/asrc_chip/base/6_final_filled.gds"
+odb   = "build/flow/lanes4/results/ihp-sg13g2/asrc_chip/eco/6_final.odb"
+gds   = "build/flow/lanes4/results/ihp-sg13g2/asrc_chip/eco/6_final_filled.gds"
 
 # ------------------------------------------------------------------------------
 # Corners: pad views beside the kit's cells

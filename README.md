@@ -124,7 +124,8 @@ written in their commit message.
 | `make ci` | all of the above, as `.ci/run` calls it |
 | `make vectors` | regenerates the coefficient image and bench vectors from model/ |
 | `make finish` | the flow from synthesis to the routed database and the flow's GDS |
-| `make gds` | seal ring and fill on the flow's GDS (`6_final_filled.gds`) |
+| `make eco` | repair round on the routed database (`flow/eco.tcl`), then the final database, netlist, SPEF and GDS in the flow variant `eco` |
+| `make gds` | seal ring and fill on the final GDS (`6_final_filled.gds`) |
 | `make signoff` | the flow, the GDS, `signoff run` with every check, then the own checks below against `signoff/pending` (several hours) |
 | `make scan-shift` | flush through every scan chain of the final netlist (Icarus) |
 | `make reset-xcheck` | four-state RTL simulation: no control output unknown after a minimum-length reset |
