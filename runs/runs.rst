@@ -30,6 +30,7 @@ P5    (tree)   4         clock tree   -3.97      -51.5     -1.50     n/r    n/r 
 R3    e2ef746  4         sign-off     -0.67      -1.27     +0.01     0      0         1,021,300     48,765
 R4    9bc895c  4         glob. route  +0.18      0         -0.54     0      n/r       n/r           48,765
 R5    00425e4  4         sign-off     +0.49      0         -0.095    0      0         1,024,900     48,765
+E2    (tree)   4         ECO round    +0.48      0         +0.039    n/r    0         n/r           48,765
 ====  =======  ========  ===========  =========  ========  ========  =====  ========  ============  ======
 
 n/r: not reached by that run. P1 ran on a working tree between commits
@@ -57,6 +58,11 @@ detailed routing, with its figures from global route (``runs/r5_signoff.rst``).
 From R3 on, Design area is
 sign-off's cell area (standard cells with the tree and repair buffers,
 macros left out).
+
+E2 ran ``flow/eco.tcl`` from the working tree before commit 1782344 on R5's
+routed database. Its figures are the round's own after its routing, with
+the three corners in one session and the implementation view
+(``runs/e2_routed_repair.rst``).
 
 The RTL is frozen at commit ad1a7b2, the RTL of runs R1 and R2. A later
 RTL change needs a reason from a report, a review finding or a failing
