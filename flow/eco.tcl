@@ -284,25 +284,34 @@ estimate_changed
 
 repair_design -slew_margin 20 -cap_margin 30 -verbose
 
-# A net that the resizer leaves over the slew limit gets a buffer at its
-# driver. One lane net runs round an SRAM while its fresh global route
-# crosses it, so the resizer sees no violation there. Without a name the
-# command crashes.
-report_check_types -scenes slow -max_slew -violators -max_count 1000000 > $work/slew_left.rpt
+# A net that the resizer leaves over the slew or capacitance limit gets a
+# buffer at its driver. One lane net runs round an SRAM while its fresh
+# global route crosses it, so the resizer sees no violation there, and a
+# long-wire buffer of its own was left at 0.32 pF against 0.30 pF. Without
+# a name the command crashes. Buffers and nets take names of their own,
+# because where a net and a buffer carry the same name the SPEF reader
+# takes the net's nodes for pins of the buffer and leaves the net without
+# parasitics (STA-1652).
+report_check_types -scenes slow -max_slew -max_capacitance -violators -max_count 1000000 \
+  > $work/slew_left.rpt
 set channel [open $work/slew_left.rpt]
-set drivers {}
+set names {}
 foreach line [split [read $channel] \n] {
   if {![string match *VIOLATED* $line] || ![regexp {^\s*(\S+)} $line -> name]} continue
   if {[string first / $name] < 0 || [string match u_pad_* $name]} continue
+  lappend names $name
+}
+close $channel
+set drivers {}
+foreach name [lsort -unique $names] {
   set pin [get_pins $name]
   if {[get_property $pin direction] eq "output"} {
     lappend drivers $pin
   }
 }
-close $channel
 foreach pin $drivers {
   set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
-  insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name eco_drive -net_name eco_drive \
+  insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name eco_drive -net_name eco_drive_net \
     -net [get_full_name [get_nets -of_objects $pin]] \
     -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
 }
@@ -322,7 +331,7 @@ foreach pin [all_registers -clock_pins] {
   set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [list $x $y] \
-    -buffer_name eco_clock_sink -net_name eco_clock_sink
+    -buffer_name eco_clock_sink -net_name eco_clock_sink_net
   incr sink_count
 }
 puts "eco clock sink buffers $sink_count"

@@ -123,7 +123,7 @@ written in their commit message.
 | `make check-floorplan` | floorplan and scan targets held against the placed database |
 | `make ci` | all of the above, as `.ci/run` calls it |
 | `make vectors` | regenerates the coefficient image and bench vectors from model/ |
-| `make finish` | the flow from synthesis to the routed database and the flow's GDS |
+| `make route` | the flow from synthesis to the routed database (ORFS, variant `base`) |
 | `make eco` | repair round on the routed database (`flow/eco.tcl`), then the final database, netlist, SPEF and GDS in the flow variant `eco` |
 | `make gds` | seal ring and fill on the final GDS (`6_final_filled.gds`) |
 | `make signoff` | the flow, the GDS, `signoff run` with every check, then the own checks below against `signoff/pending` (several hours) |
