@@ -337,12 +337,14 @@ foreach pin [all_registers -clock_pins] {
 puts "eco clock sink buffers $sink_count"
 estimate_changed
 report_stage design
-# Hold takes 0.1 ns of margin. With 0.05 ns, hold read +0.052 ns at the fast
-# corner before routing and -0.013 ns after it, at scan inputs behind the
-# new clock sink buffers, whose nets were estimated.
-repair_timing -setup -setup_margin 0.05 -hold_margin 0.1 -repair_tns 100 -verbose
+# Hold takes 0.15 ns of margin, because clock nets that the sink buffers
+# split are estimated here and routed later. With 0.05 ns, hold read +0.052
+# ns at the fast corner before routing and -0.013 ns after it. With 0.1 ns,
+# the mclk leaf of u_tracker/position_q[19] came 0.1 ns later once routed,
+# and sign-off read -0.003 ns there.
+repair_timing -setup -setup_margin 0.05 -hold_margin 0.15 -repair_tns 100 -verbose
 report_stage setup
-repair_timing -hold  -setup_margin 0.05 -hold_margin 0.1 -verbose
+repair_timing -hold  -setup_margin 0.05 -hold_margin 0.15 -verbose
 report_stage hold
 
 # ------------------------------------------------------------------------------
