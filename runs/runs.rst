@@ -31,6 +31,8 @@ R3    e2ef746  4         sign-off     -0.67      -1.27     +0.01     0      0   
 R4    9bc895c  4         glob. route  +0.18      0         -0.54     0      n/r       n/r           48,765
 R5    00425e4  4         sign-off     +0.49      0         -0.095    0      0         1,024,900     48,765
 E2    (tree)   4         ECO round    +0.48      0         +0.039    n/r    0         n/r           48,765
+R6    1782344  4         sign-off     +0.56      0         -0.003    0      0         1,028,621     48,765
+R7    5a15220  4         sign-off     +0.54      0         +0.079    0      0         1,034,814     48,765
 ====  =======  ========  ===========  =========  ========  ========  =====  ========  ============  ======
 
 n/r: not reached by that run. P1 ran on a working tree between commits
@@ -63,6 +65,12 @@ E2 ran ``flow/eco.tcl`` from the working tree before commit 1782344 on R5's
 routed database. Its figures are the round's own after its routing, with
 the three corners in one session and the implementation view
 (``runs/e2_routed_repair.rst``).
+
+R6 and R7 are ``make signoff`` with the repair round, each from a clone
+that was brought to a later commit during the run (commit c1ed30a to
+1782344 before the repair round in R6, a9f09b2 to 5a15220 during the clock
+tree stage in R7). The later commits changed only ``flow/eco.tcl`` or files
+that the flow stages before it do not read (``runs/r7_signoff.rst``).
 
 The RTL is frozen at commit ad1a7b2, the RTL of runs R1 and R2. A later
 RTL change needs a reason from a report, a review finding or a failing

@@ -8,47 +8,49 @@ a CIC, and drive 32 unit DAC elements through four fifth-order, nine-level
 noise shapers with data-weighted averaging. The chip `asrc_chip` is one flat
 level with 64 pads, eight SRAM macros and a 115 MHz core clock.
 
-![routed asrc_chip with seal ring and fill, run R5](runs/layout_route.png)
+![routed asrc_chip with seal ring and fill, run R7](runs/layout_route.png)
 
 ## Status
 
-The design is **not signed off**. The last `make signoff` from a clean
-checkout is run R5 (commit 00425e4). It built the chip from the RTL to the
-GDS with seal ring and fill and ran every check in the func, shift and
-mbist modes at the slow, typical and fast corners. Its verdict was
-SIGNOFF FAIL. 24 checks passed, among them DRC, LVS, IR drop, equivalence,
-gate-level simulation with the memory test, crossings and the goals.
-routing, clocks and electrical stayed open on their listed rows. slack
-failed only because its listed setup row was no longer needed (setup was
-met) while hold stayed open, and record failed because `runs/signoff.csv`
-still held R2's figures. Both were renewed from R5's build after the run
-(section below). The misses that remain stand in
-`signoff/pending` with their figures and causes, and `runs/r5_signoff.rst`
-gives the run in full. The table compares the targets with what R5
-measured; bench figures come from the same run.
+The design is **not signed off**. The last `make signoff` is run R7
+(commit 5a15220). It built the chip from the RTL through the repair round on
+the routed database to the GDS with seal ring and fill, and ran every check
+in the func, shift and mbist modes at the slow, typical and fast corners.
+Its clone began at commit a9f09b2 and was brought to 5a15220 during the
+clock tree stage, a change of the repair round's hold margin only
+(`runs/r7_signoff.rst`). Its verdict was SIGNOFF FAIL: 24 checks passed,
+among them DRC, LVS, IR drop, equivalence, gate-level simulation with the
+memory test, crossings and the goals. slack and clocks failed only on
+pending rows of R5's misses that no longer failed, electrical on that kind
+of row and on its listed capacitance row, and record on R5's figures.
+routing stayed open on its tool row. After the pending rows and
+`runs/signoff.csv` were renewed from R7's build, a second run of the
+timing, clock, electrical, routing and record checks on it gave SIGNOFF
+PARTIAL with only electrical and routing open on listed rows. The table
+compares the targets with what R7 measured, bench figures included.
 
 | target | specification | measured | where | state |
 |---|---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at slow corner | setup met in every mode and corner, worst +0.487 ns at slow | R5 slack | met |
-| hold | 50 ps uncertainty | -0.017 ns at three endpoints at the fast corner (a scan input of the engine, two result-buffer flops), -0.095 ns at one scan enable pin in shift mode (slow) | R5 slack | open |
-| mclk, tdm_bclk, spi_sclk | 40.69, 40.69, 100 ns | met in setup and hold at every corner | R5 slack | met |
-| element outputs | 18 ns against elem_clk into 10 pF | output setup and hold met at every corner; the 10 pF load lies past the bidirectional and tristate pads' tables, which end at 10 pF | R5 slack, electrical | open (kit tables) |
-| scan | 8 chains within 5%, shift at 25 MHz | 8 chains of 913 to 914 flops (0.1%), flush through every chain passes; shift-mode setup met, hold -0.095 ns at one scan enable pin | R5 slack, `make scan-shift` | open in hold |
-| memory test | march at 115 MHz, netlist simulation, BIST mode at both corners | march passes on the routed netlist from four start states (gatesim); every SRAM's read data is captured directly in flops; mbist-mode setup met, hold -0.017 ns at the same three endpoints as func (fast) | R5 gatesim, slack, `make sram-capture` | open in hold |
-| clock trees | fanout 8, slew 150 ps typical | 14 of 7,312 clock pins over 150 ps, worst 228 ps; core_clk skew 0.802 ns and insertion 3.08 ns against budgets of 0.35 and 2.8 ns (specification section 9.1) | R5 clocks, `make clock-trees` | open |
-| frame latency | at most 160 core cycles | 142 | R5 bench | met |
-| underruns | 0 | 0 | R5 bench | met |
-| frames checked | at least 128 | 136, bit-exact against the models | R5 bench | met |
-| core | square, 56% utilization | 1,804.80 x 1,806.84 um, 56% at the floorplan | R5 placement | met |
-| die | at most 6,724,100 um2 | 2,593.08 um square, 6,724,064 um2 | R5 goals | met |
-| cells | about 32,000 | 48,765 logic cells (specification section 8.1.1 gives them by unit) | R5 size | over the estimate |
-| routing | Metal1 to Metal5, no overflow, no DRC | 0 overflow, 0 router violations, 3.22 m of wire | R5 routing | met but for the pads' TopMetal2 pins (tool row) |
-| IR drop | at most 3% per rail | 0.33% on VDD and on VSS at 39.8 mW (workload) | R5 ir, power | met |
-| DRC, LVS | kit decks, no waiver | DRC clean with the main, extra and density rules (the 823 Pad.fR markers where a bond pad meets its I/O cell lie inside the pad black boxes and are not counted); LVS 24 of 24 | R5 drc, lvs | met |
-| seal ring, fill | kit seal ring, density rules | seal ring at the die edge; Activ 41.6%, GatPoly 19.6%, Metal1 to TopMetal2 40.3 to 47.5% | R5 drc, `make density` | met |
-| electrical | Liberty slew, capacitance and fanout limits | 36 pins over slew at slow (worst 3.96 ns on halfband nets that routing lengthened), 7 internal pins over capacitance | R5 electrical | open |
-| coverage | 90% lines and branches | 97.2% lines, 95.6% branches | R5 coverage | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | R5 mutants | met |
+| core clock | 115 MHz (8.695 ns) at slow corner | setup met in every mode and corner, worst +0.535 ns at slow | R7 slack | met |
+| hold | 50 ps uncertainty | met in every mode and corner, worst +0.079 ns at fast | R7 slack | met |
+| mclk, tdm_bclk, spi_sclk | 40.69, 40.69, 100 ns | met in setup and hold at every corner | R7 slack | met |
+| element outputs | 18 ns against elem_clk into 10 pF | output setup and hold met at every corner (+15.41 / +0.62 ns); the 10 pF load lies past the bidirectional and tristate pads' tables, which end at 10 pF | R7 slack, electrical | open (kit tables) |
+| scan | 8 chains within 5%, shift at 25 MHz | 8 chains of 913 to 914 flops (0.11%), flush through every chain passes; shift mode met in setup and hold at every corner | R7 slack, `make scan-shift` | met |
+| memory test | march at 115 MHz, netlist simulation, BIST mode at both corners | march passes on the routed netlist from four start states (gatesim); every SRAM's read data is captured directly in flops; mbist mode met in setup and hold at every corner | R7 gatesim, slack, `make sram-capture` | met |
+| clock trees | fanout 8, slew 150 ps typical | no clock pin over 150 ps (worst 84 ps); core_clk skew 0.570 ns and insertion 2.835 ns against budgets of 0.35 and 2.8 ns (specification section 9.1) | R7 clocks, `make clock-trees` | slew met, budgets open |
+| frame latency | at most 160 core cycles | 142 | R7 bench | met |
+| underruns | 0 | 0 | R7 bench | met |
+| frames checked | at least 128 | 136, bit-exact against the models | R7 bench | met |
+| core | square, 56% utilization | 1,804.80 x 1,806.84 um, 56% at the floorplan | R7 placement | met |
+| die | at most 6,724,100 um2 | 2,593.08 um square, 6,724,064 um2 | R7 goals | met |
+| cells | about 32,000 | 48,765 logic cells (specification section 8.1.1 gives them by unit) | synthesis | over the estimate |
+| routing | Metal1 to Metal5, no overflow, no DRC | 0 overflow, 0 router violations, 3.26 m of wire | R7 routing | met but for the pads' TopMetal2 pins (tool row) |
+| IR drop | at most 3% per rail | 0.33% on VDD and on VSS at 39.8 mW (workload) | R7 ir, power | met |
+| DRC, LVS | kit decks, no waiver | DRC clean with the main, extra and density rules (the 823 Pad.fR markers where a bond pad meets its I/O cell lie inside the pad black boxes and are not counted); LVS 24 of 24 | R7 drc, lvs | met |
+| seal ring, fill | kit seal ring, density rules | seal ring at the die edge; density deck passes on the filled GDS | R7 drc, `make density` | met |
+| electrical | Liberty slew, capacitance and fanout limits | no pin over slew; over capacitance: the 32 element ports and 9 pads at the board load, and one repair buffer at 0.35 pF against 0.30 pF | R7 electrical | open |
+| coverage | 90% lines and branches | 97.3% lines, 95.8% branches | R7 coverage | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | R7 mutants | met |
 
 ### Closed in this round
 
@@ -56,14 +58,17 @@ measured; bench figures come from the same run.
   its band, the capture flops are fixed at their SRAM pins, and the
   floorplan check fails a unit that leaves its band (runs P4 and R5,
   `runs/p4_unit_placement.rst`). Slow-corner setup went from -2.644 ns (R2)
-  to met, and the routed wire from 3.39 m to 3.22 m.
+  to met.
 - The global-route estimate follows the extraction (`flow/set_rc.tcl`, run
   E1), so ideas are judged at global route with figures that hold.
 - Each domain reset has a buffered tree (`flow/reset_tree.tcl`), and hold is
   repaired at all three corners with the tester inputs timed in the capture
-  view. Shift-mode hold went from -1.627 ns to -0.095 ns.
-- The static configuration words into the MCLK domain are bounded by one
-  MCLK period, which ended a 45-cell rebuffer chain on the tracker's rate.
+  view. The SDC had dropped the capture clock's arrival on `scan_en`, so no
+  view timed it for hold; that is fixed (run E2).
+- A repair round on the routed database (`flow/eco.tcl`, `make eco`, run
+  E2) repairs slew, capacitance, slow clock pins, setup and hold on the
+  extracted wires and routes the changed nets again. It is part of
+  `make signoff`. Hold, clock slew and electrical slew are met in R7.
 - Every SRAM's read data is captured directly in flops
   (`make sram-capture`), the cells are given by unit in the specification,
   and the concurrent requests at the ports and registers are in
@@ -71,39 +76,33 @@ measured; bench figures come from the same run.
 
 ### Open
 
-- Hold misses by 0.017 ns at three endpoints and by 0.095 ns at one scan
-  enable pin, and 36 pins are over their slew limit after routing. Both
-  need the scripted repair stage on the routed database, which is not yet
-  part of `make signoff`.
-- Fourteen clock pins are over 150 ps at the typical corner, and the stock
-  trees miss the insertion and skew budgets of specification section 9.1.
-  A tree builder of the project's own met them on placement estimates but
-  broke test-mode hold (run P5) and is not used.
+- The stock clock trees miss the insertion and skew budgets of
+  specification section 9.1 (`make clock-trees`, listed). A tree builder of
+  the project's own met them on placement estimates but broke test-mode
+  hold (run P5) and is not used. The check also counts 5 antenna diodes on
+  one core_clk leaf net as fanout.
+- One buffer that the repair round added, `u_coef_engine/wire8209`, is at
+  0.35 pF against 0.30 pF after routing, because the round's estimate of
+  its 1.1 mm net was short. It is listed.
 - The element and MISO pads carry their 10 pF board load past the end of
   their Liberty tables (+0.05 ns by extrapolation against 17.9 ns of
   output slack), and the board driver of every inout port is held to its
   1.2 pF limit. These stay listed.
 - `routing`: the router check counts the ports' pin shapes on the TopMetal2
-  bond pads as routing above Metal5. Tried again in R5 with signoff 1.6d:
+  bond pads as routing above Metal5. Tried again in R7 with signoff 1.6d:
   unchanged. It stays as a row whose reason starts with `tool:`.
-- After R5, `runs/signoff.csv` was renewed from R5's build with `signoff
-  run --record`, and `signoff/pending` was renewed to R5's misses. A
-  `signoff run --only` of slack, clocks, electrical, routing and record on
-  R5's build then gave SIGNOFF PARTIAL with those four groups open on their
-  listed rows and record passing.
-- The own check `make clock-trees` misses its budgets (listed), and the
-  scripted repair stage on the routed database is not yet written into
-  `make signoff`.
+- No run went from a clone of 5a15220 to its verdict without a change of
+  commit on the way.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is this commit, tagged v1.0. Its design (RTL, constraints,
-flow and sign-off configuration) is that of commit 00425e4, which run R5
-built and judged from a clean checkout; the commits since change only the
-records, the documents and the lists that R5 renewed. The chip is **not
-signed off**: the release carries the misses listed above and in
-`signoff/pending`. `make handoff` built the hand-off views from R5's
-database and read each back (`doc/integration.rst`, section 6).
+Release 1.1 is this commit, tagged v1.1. Its design (RTL, constraints,
+flow and sign-off configuration) is that of commit 5a15220, which run R7
+built and judged; the commits since change only the records, the documents
+and the lists that R7 renewed. The chip is **not signed off**: the release
+carries the misses listed above and in `signoff/pending`. `make handoff`
+built the hand-off views from R7's database and read each back
+(`doc/integration.rst`, section 6).
 
 ## RTL freeze
 
