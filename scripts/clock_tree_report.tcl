@@ -225,11 +225,21 @@ proc network {clock} {
 
       foreach net $nets {
         set net_loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-        if {[llength $net_loads] > $widest} {
-          set widest [llength $net_loads]
+
+        # Antenna diodes (LEF class CORE ANTENNACELL) load the net but are
+        # neither fanout nor clock pins
+        set clock_loads {}
+        foreach load $net_loads {
+          set master [[sta::sta_to_db_inst [get_cells -of_objects $load]] getMaster]
+          if {[$master getType] ne "CORE_ANTENNACELL"} {
+            lappend clock_loads $load
+          }
+        }
+        if {[llength $clock_loads] > $widest} {
+          set widest [llength $clock_loads]
           set widest_net [get_full_name $net]
         }
-        foreach load $net_loads {
+        foreach load $clock_loads {
           # A cell with no Liberty view (the bond pad) passes no clock and
           # must not be asked for clock properties, which crashes the timer.
           set cell [get_cells -of_objects $load]
