@@ -820,8 +820,12 @@ configuration crossings past their bound (run P5, ``runs/p4_unit_placement.rst``
 It is not used. After the tree, every register clock pin whose estimated
 edge is over 0.12 ns at the slow corner gets a buffer of its own
 (``flow/clock_sinks.tcl``), because the tree builder leaves some registers
-on upper levels of its trees. The SRAM clock pins are left out, since a
-buffer there makes them late and breaks their input hold (run R4).
+on upper levels of its trees. The SRAMs' functional clock pins count as
+register clock pins there, and in run R7 nine of the twelve had such a
+buffer, while the SRAM clock pins still led the registers by 0.92 ns. Their BIST clock pins stay on the
+leaf nets. In run R4 every SRAM clock pin was also taken by name, and the
+SRAM clocks then came 0.25 ns after the registers that drive their inputs,
+which broke the SRAM input hold by 0.5 ns.
 
 The element output registers load once every four MCLK cycles, but timing
 does not see that enable, so every MCLK edge is checked. Setup has a whole

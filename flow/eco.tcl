@@ -40,21 +40,28 @@ read_sdc $::env(PROJECT_ROOT)/constraints/asrc_chip.sdc
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
+# No new buf_1. In run R7 the round put one on a 1.1 mm coefficient engine
+# net, whose routed wire came out longer than its estimate and left it at
+# 0.35 pF against the cell's 0.30 pF.
+set_dont_use sg13g2_buf_1
+
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# Wire capacitance 12% over the rules' nominal at the slow corner and 12%
-# under at the fast, as sign-off extracts them
-set wire_scale {slow 1.12 typ 1.0 fast 0.88}
+# Nets that the repair changes are estimated from their global routes, with
+# the project's wire and via fit. Its corner scale (cap_scale) also scales
+# the extracted capacitance, 12% over the rules' nominal at the slow corner
+# and 12% under at the fast, as sign-off extracts them.
+source $::env(PROJECT_ROOT)/flow/set_rc.tcl
 
 define_process_corner -ext_model_index 0 X
 
 proc extract_corners {stage} {
-  global platform work wire_scale block
+  global platform work cap_scale block
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   # Each factor applies to the extracted values, not to the last adjusted ones
-  dict for {corner scale} $wire_scale {
+  dict for {corner scale} $cap_scale {
     adjust_rc -cc_factor $scale -gndc_factor $scale
     write_spef $work/${stage}_$corner.spef
     read_spef -corner $corner $work/${stage}_$corner.spef
@@ -68,46 +75,34 @@ proc extract_corners {stage} {
   }
 }
 
-# Nets that the repair changes are estimated from their global routes. The
-# platform's Metal5 value (0.086 fF/um) is half of what extraction finds on
-# this chip, so each layer takes the extracted capacitance of the chip's
-# single-layer nets, with the platform's resistance.
-source $platform/setRC.tcl
-dict for {corner scale} $wire_scale {
-  foreach {layer resistance capacitance} {
-    Metal2 2.53519E-03 1.39E-04
-    Metal3 1.54329E-03 1.62E-04
-    Metal4 6.31424E-04 1.63E-04
-    Metal5 6.84051E-04 1.64E-04
-  } {
-    set_layer_rc -corner $corner -layer $layer -resistance $resistance \
-      -capacitance [expr {$capacitance * $scale}]
-  }
-}
-
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
-# Pins over a limit at one corner, apart from pads and ports, whose board
-# load no repair changes
-proc count_violations {stage corner check} {
-  global work
-  set file $work/${stage}_${check}_$corner.rpt
-  report_check_types -scenes $corner -$check -violators -max_count 1000000 > $file
-  set core 0
-  set board 0
+# Pins that a report lists as violated, as two lists: core pins, then pads
+# and ports, whose board load no repair changes
+proc read_violators {file} {
+  set core {}
+  set board {}
   set channel [open $file]
   foreach line [split [read $channel] \n] {
     if {![string match *VIOLATED* $line] || ![regexp {^\s*(\S+)} $line -> pin]} continue
     if {[string first / $pin] < 0 || [string match u_pad_* $pin]} {
-      incr board
+      lappend board $pin
     } else {
-      incr core
+      lappend core $pin
     }
   }
   close $channel
-  return "$core+$board"
+  return [list $core $board]
+}
+
+proc count_violations {stage corner check} {
+  global work
+  set file $work/${stage}_${check}_$corner.rpt
+  report_check_types -scenes $corner -$check -violators -max_count 1000000 > $file
+  lassign [read_violators $file] core board
+  return "[llength $core]+[llength $board]"
 }
 
 proc report_stage {stage} {
@@ -169,10 +164,16 @@ proc net_pins {} {
 }
 
 set pins_before [net_pins]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+# Master and placement status of every cell
+proc cell_states {} {
+  global block
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  return $states
 }
+set cells_before [cell_states]
 
 # The timer counts antenna diodes as fanout, which sign-off leaves out, and
 # on the route stage's database the resizer split 18 such nets with weak
@@ -235,13 +236,13 @@ est::set_parasitics_src detailed_routing
 
 # Legalizes new and resized cells. The cells that the repair left alone are
 # held, so that they keep their places.
-proc place_changed {} {
-  global block cells_before
+proc place_changed {snapshot} {
+  global block
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name]
-        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] PLACED]} {
+    if {[dict exists $snapshot $name]
+        && [dict get $snapshot $name] eq [list [[$inst getMaster] getName] PLACED]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -260,7 +261,7 @@ proc place_changed {} {
 # the first pass buffered with a buf_1 came out at 0.31 pF after routing,
 # over the cell's 0.30 pF.
 repair_design -slew_margin 20 -cap_margin 30 -verbose
-place_changed
+place_changed $cells_before
 global_route -end_incremental -congestion_report_file $work/congestion_design.rpt
 global_route -start_incremental
 
@@ -277,64 +278,229 @@ proc estimate_changed {} {
   sta::delays_invalid
 }
 
-foreach corner [dict keys $wire_scale] {
+foreach corner [dict keys $cap_scale] {
   read_spef -corner $corner $work/before_$corner.spef
 }
 estimate_changed
 
 repair_design -slew_margin 20 -cap_margin 30 -verbose
 
+# A buf_4 beside the driver of each net that a listed pin is on, clock nets
+# apart. Without a name the command crashes. Buffers and nets take names of
+# their own, because where a net and a buffer carry the same name the SPEF
+# reader takes the net's nodes for pins of the buffer and leaves the net
+# without parasitics (STA-1652).
+proc buffer_drivers {names} {
+  set drivers [dict create]
+  foreach name [lsort -unique $names] {
+    set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+    if {[llength $pin] != 1} {
+      error "eco.tcl: pin $name not found"
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if {[llength $pin] == 1 && ![sta::is_clock $pin]} {
+      dict set drivers [get_full_name $pin] $pin
+    }
+  }
+  dict for {name pin} $drivers {
+    set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+    insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name eco_drive -net_name eco_drive_net \
+      -net [get_full_name [get_nets -of_objects $pin]] \
+      -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+  }
+  return [dict size $drivers]
+}
+
 # A net that the resizer leaves over the slew or capacitance limit gets a
 # buffer at its driver. One lane net runs round an SRAM while its fresh
 # global route crosses it, so the resizer sees no violation there, and a
-# long-wire buffer of its own was left at 0.32 pF against 0.30 pF. Without
-# a name the command crashes. Buffers and nets take names of their own,
-# because where a net and a buffer carry the same name the SPEF reader
-# takes the net's nodes for pins of the buffer and leaves the net without
-# parasitics (STA-1652).
+# long-wire buffer of its own was left at 0.32 pF against 0.30 pF.
 report_check_types -scenes slow -max_slew -max_capacitance -violators -max_count 1000000 \
   > $work/slew_left.rpt
-set channel [open $work/slew_left.rpt]
-set names {}
-foreach line [split [read $channel] \n] {
-  if {![string match *VIOLATED* $line] || ![regexp {^\s*(\S+)} $line -> name]} continue
-  if {[string first / $name] < 0 || [string match u_pad_* $name]} continue
-  lappend names $name
-}
-close $channel
-set drivers {}
-foreach name [lsort -unique $names] {
-  set pin [get_pins $name]
-  if {[get_property $pin direction] eq "output"} {
-    lappend drivers $pin
-  }
-}
-foreach pin $drivers {
-  set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
-  insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name eco_drive -net_name eco_drive_net \
-    -net [get_full_name [get_nets -of_objects $pin]] \
-    -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
-}
-puts "eco driver buffers [llength $drivers]"
+puts "eco driver buffers [buffer_drivers [lindex [read_violators $work/slew_left.rpt] 0]]"
 
 # Register clock pins whose extracted edge is slow get a buffer of their own,
 # as after the tree. Routing stretched some leaf nets of the coefficient
 # engine and the TDM receiver to 0.17 to 0.23 ns at the typical corner,
 # against 0.15 ns allowed. The limit below is read at the slow corner.
-set sink_limit 0.15
-set sink_count 0
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max_rise] <= $sink_limit} {
-    continue
-  }
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [list $x $y] \
-    -buffer_name eco_clock_sink -net_name eco_clock_sink_net
-  incr sink_count
-}
+source $::env(PROJECT_ROOT)/flow/clock_sinks.tcl
+set sink_count [buffer_clock_sinks 0.15 eco_clock_sink]
 puts "eco clock sink buffers $sink_count"
+estimate_changed
+
+# ------------------------------------------------------------------------------
+# Clock latency balance
+# ------------------------------------------------------------------------------
+
+# The tree builder balances its trees on placement estimates. On the routed
+# wires of run R7 the lane branches of core_clk came apart by 0.49 ns (lane 0
+# at 2.27 ns, lane 2 at 2.75 ns), and registers that it left on upper levels
+# of the mclk and tdm_bclk trees came 0.1 ns before the rest. A subtree whose
+# earliest register is more than a window before the clock's latest register
+# gets buffers ahead of it, as long as its own latest register stays 0.1 ns
+# (about one buffer) before that. The window is the specification's skew
+# budget less 0.1 ns for the routing that follows. A subtree that holds an
+# SRAM clock pin or a lockup latch is never delayed, since the SRAM clocks
+# must stay early.
+set balance_windows {core_clk 0.25 mclk 0.30 tdm_bclk 0.20}
+
+# Late arrival of a clock at a pin at the slow corner, in ns
+proc clock_arrival {pin clock_name} {
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set fields [split [$path tag]]
+    if {[lindex $fields 1] ne "slow" || [lindex $fields 3] ne $clock_name} continue
+    set time [expr {[$path arrival] * 1e9}]
+    if {$found eq "" || $time > $found} {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# Clock input of a buffer, inverter or clock gate, else ""
+proc clock_input {cell} {
+  set master [get_property $cell ref_name]
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+    return [get_pins -of_objects $cell -filter "lib_pin_name == A"]
+  }
+  if {[string match sg13g2_*lgcp_* $master]} {
+    return [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  }
+  return ""
+}
+
+# Delays a clock pin by at least the amount, in ns, with a chain of buffers
+# beside it. Returns the buffers added.
+proc delay_clock_pin {pin clock_name amount} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set start [clock_arrival $pin $clock_name]
+  set added 0
+  while {$added < 8} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set old_net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name eco_clock_delay -net_name eco_clock_delay_net
+    est::estimate_parasitic_net $old_net
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+    incr added
+    sta::find_timing_cmd 0
+    if {[clock_arrival $pin $clock_name] - $start >= $amount} break
+  }
+  return $added
+}
+
+proc balance_clock {clock_name window} {
+  sta::find_timing_cmd 0
+
+  # Sinks, and the cells above each up to the first cell that is no buffer,
+  # inverter or clock gate
+  set arrival [dict create]
+  set held [dict create]
+  set parent [dict create]
+  set children [dict create]
+  set input_pin [dict create]
+  set top {}
+  set latest 0
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    set name [get_full_name $pin]
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match RM_* $ref] || [string match sg13g2_dl* $ref]} {
+      dict set held $name 1
+    } else {
+      set time [clock_arrival $pin $clock_name]
+      if {$time eq ""} continue
+      dict set arrival $name $time
+      set latest [expr {max($latest, $time)}]
+    }
+    set node $name
+    dict set input_pin $node $pin
+    while {![dict exists $parent $node]} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects [dict get $input_pin $node]] \
+        -filter "direction == output"]
+      set input ""
+      if {[llength $driver] == 1} {
+        set cell [get_cells -of_objects $driver]
+        set input [clock_input $cell]
+      }
+      if {$input eq ""} {
+        dict set parent $node ""
+        lappend top $node
+        break
+      }
+      set cell_name [get_full_name $cell]
+      dict set parent $node $cell_name
+      dict lappend children $cell_name $node
+      dict set input_pin $cell_name $input
+      set node $cell_name
+    }
+  }
+
+  if {[dict size $arrival] == 0} {
+    error "eco.tcl: $clock_name reaches no register"
+  }
+
+  # Earliest and latest register below each node, and the nodes above an
+  # SRAM or a latch
+  set low [dict create]
+  set high [dict create]
+  dict for {name time} $arrival {
+    set node $name
+    while {$node ne ""} {
+      if {![dict exists $low $node] || $time < [dict get $low $node]} {
+        dict set low $node $time
+      }
+      if {![dict exists $high $node] || $time > [dict get $high $node]} {
+        dict set high $node $time
+      }
+      set node [dict get $parent $node]
+    }
+  }
+  dict for {name unused} $held {
+    set node $name
+    while {$node ne ""} {
+      dict set held $node 1
+      set node [dict get $parent $node]
+    }
+  }
+
+  # From the top down, delay the highest subtree that has room
+  set target [expr {$latest - $window}]
+  set delayed 0
+  set buffers 0
+  set queue $top
+  while {[llength $queue]} {
+    set node [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {![dict exists $low $node] || [dict get $low $node] >= $target} continue
+    set need [expr {$target - [dict get $low $node]}]
+    set room [expr {$latest - [dict get $high $node] - 0.02}]
+    if {![dict exists $held $node] && $room >= $need + 0.1} {
+      incr buffers [delay_clock_pin [dict get $input_pin $node] $clock_name $need]
+      incr delayed
+    } elseif {[dict exists $children $node]} {
+      lappend queue {*}[dict get $children $node]
+    }
+  }
+  puts [format "eco balance %-8s latest %.3f ns, window %.2f ns, %d subtrees delayed with %d buffers" \
+    $clock_name $latest $window $delayed $buffers]
+}
+
+# A buffer takes a load off its old net and so speeds up the other subtrees
+# there, hence a second pass
+foreach pass {1 2} {
+  dict for {clock_name window} $balance_windows {
+    balance_clock $clock_name $window
+  }
+}
 estimate_changed
 report_stage design
 # Hold takes 0.15 ns of margin, because clock nets that the sink buffers
@@ -383,7 +549,7 @@ dict for {name item} $diode_nets {
 }
 puts "eco diodes moved to a split net: $diodes_moved"
 
-place_changed
+place_changed $cells_before
 global_route -end_incremental -congestion_report_file $work/congestion_timing.rpt
 
 # The detailed router misreads a wire that has a point with an extension,
@@ -438,38 +604,90 @@ puts "eco nets rerouted: $rerouted changed, $extended with pin extensions"
 # ------------------------------------------------------------------------------
 
 set route_args [list -output_drc $work/route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
 
-set antenna_rounds 1
-if {[repair_antennas]} {
+# Detailed routing, then antenna repair until the check is clean or five
+# rounds are done. Returns the rounds.
+proc route_nets {} {
+  global route_args work
   detailed_route {*}$route_args
+  set rounds 1
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
+  while {[check_antennas] && $rounds < 5} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  check_antennas -report_file $work/antennas.rpt
+  if {![design_is_routed]} {
+    error "eco.tcl: unrouted nets after detailed routing"
+  }
+  return $rounds
 }
-while {[check_antennas] && $antenna_rounds < 5} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-check_antennas -report_file $work/antennas.rpt
 
-if {![design_is_routed]} {
-  error "eco.tcl: unrouted nets after detailed routing"
-}
+set antenna_rounds [route_nets]
 
 # ------------------------------------------------------------------------------
 # Fill and database
 # ------------------------------------------------------------------------------
 
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement
-global_connect
-write_db $::env(ECO_OUTPUT)
+proc fill_and_write {} {
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement
+  global_connect
+  write_db $::env(ECO_OUTPUT)
+}
 
-# ------------------------------------------------------------------------------
-# Result
-# ------------------------------------------------------------------------------
-
+fill_and_write
 extract_corners after
 report_stage after
+
+# ------------------------------------------------------------------------------
+# Last electrical repair
+# ------------------------------------------------------------------------------
+
+# A routed wire can come out longer than the estimate that the repair
+# judged it by. In run E3 one halfband net ended at 0.32 pF against the
+# 0.30 pF of its driver, with 2.55 ns of slew at its loads. Each net still
+# over a limit at any corner gets a buffer at its driver on the extracted
+# wires, the nets at the new buffers are routed again, and the database is
+# written again, for at most two rounds.
+set last_rounds 0
+while {$last_rounds < 2} {
+  set pins {}
+  foreach check {max_slew max_capacitance} {
+    foreach corner {slow typ fast} {
+      lappend pins {*}[lindex [read_violators $work/after_${check}_$corner.rpt] 0]
+    }
+  }
+  if {[llength $pins] == 0} break
+  incr last_rounds
+
+  remove_fillers
+  set cells_routed [cell_states]
+  set pins_routed [net_pins]
+  global_route -start_incremental
+  puts "eco last repair $last_rounds: driver buffers [buffer_drivers $pins]"
+  place_changed $cells_routed
+
+  set rerouted 0
+  dict for {name terms} [net_pins] {
+    if {[dict exists $pins_routed $name] && [dict get $pins_routed $name] eq $terms} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  global_route -end_incremental -congestion_report_file $work/congestion_last.rpt
+  puts "eco last repair $last_rounds: nets rerouted $rerouted"
+
+  incr antenna_rounds [route_nets]
+  fill_and_write
+  extract_corners after
+  report_stage after
+}
 
 set added 0
 set diodes 0
@@ -492,4 +710,4 @@ foreach inst [$block getInsts] {
 set channel [open $work/route_drc.rpt]
 set drc [regexp -all -line {^violation type:} [read $channel]]
 close $channel
-puts "eco cells added $added diodes $diodes resized $resized router violations $drc antenna rounds $antenna_rounds"
+puts "eco cells added $added diodes $diodes resized $resized router violations $drc antenna rounds $antenna_rounds last repair rounds $last_rounds"

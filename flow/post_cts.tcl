@@ -12,6 +12,9 @@ read_sdc $::env(PROJECT_ROOT)/constraints/asrc_chip.sdc
 # ------------------------------------------------------------------------------
 
 source $::env(PROJECT_ROOT)/flow/clock_sinks.tcl
+estimate_parasitics -placement
+set sink_count [buffer_clock_sinks 0.12 clock_sink]
+utl::report "Clock sinks: $sink_count pins over 0.12 ns got a buffer"
 
 # ------------------------------------------------------------------------------
 # Timing repair
