@@ -344,6 +344,13 @@ estimate_changed
 # budget less 0.1 ns for the routing that follows. A subtree that holds an
 # SRAM clock pin or a lockup latch is never delayed, since the SRAM clocks
 # must stay early.
+#
+# In shift mode the four trees hang below core_clk through the test clock
+# multiplexers, and sign-off holds every port register within 1.2 ns of
+# their mean arrival. In run R8 the balanced core_clk and mclk trees raised
+# that mean, and the 90 spi_sclk registers came 1.245 ns before it. The
+# capture clock scan_clk, which follows the same multiplexers, is therefore
+# balanced last, with no register more than 0.9 ns before the mean.
 set balance_windows {core_clk 0.25 mclk 0.30 tdm_bclk 0.20}
 
 # Late arrival of a clock at a pin at the slow corner, in ns
@@ -398,7 +405,7 @@ proc delay_clock_pin {pin clock_name amount} {
   return $added
 }
 
-proc balance_clock {clock_name window} {
+proc balance_clock {clock_name window {anchor latest}} {
   sta::find_timing_cmd 0
 
   # Sinks, and the cells above each up to the first cell that is no buffer,
@@ -473,7 +480,15 @@ proc balance_clock {clock_name window} {
   }
 
   # From the top down, delay the highest subtree that has room
-  set target [expr {$latest - $window}]
+  if {$anchor eq "mean"} {
+    set sum 0.0
+    dict for {name time} $arrival {
+      set sum [expr {$sum + $time}]
+    }
+    set target [expr {$sum / [dict size $arrival] - $window}]
+  } else {
+    set target [expr {$latest - $window}]
+  }
   set delayed 0
   set buffers 0
   set queue $top
@@ -490,8 +505,8 @@ proc balance_clock {clock_name window} {
       lappend queue {*}[dict get $children $node]
     }
   }
-  puts [format "eco balance %-8s latest %.3f ns, window %.2f ns, %d subtrees delayed with %d buffers" \
-    $clock_name $latest $window $delayed $buffers]
+  puts [format "eco balance %-8s latest %.3f ns, target %.3f ns, %d subtrees delayed with %d buffers" \
+    $clock_name $latest $target $delayed $buffers]
 }
 
 # A buffer takes a load off its old net and so speeds up the other subtrees
@@ -500,6 +515,7 @@ foreach pass {1 2} {
   dict for {clock_name window} $balance_windows {
     balance_clock $clock_name $window
   }
+  balance_clock scan_clk 0.9 mean
 }
 estimate_changed
 report_stage design
