@@ -214,28 +214,34 @@ I2       high      Global route read +0.09 ns (-0.41 ns on its   Layer RC fitted
                    -2.644 ns. Metal5 capacitance was half the    flow/set_rc.tcl.                              R2's layout.
                    extracted value and via resistance a tenth.
 
-I3       medium    Clock trees were 16 to 19 levels deep, with   Budgets per clock in specification section    Sign-off clocks in R7: no clock
-                   0.848 ns of core_clk skew, and SPI and SRAM   9.1, checked by make clock-trees. An own      pin over 150 ps. make clock-trees
-                   leaf nets ran 455 ps of slew after routing.   tree builder met them on estimates but broke  on each routed run: the stock
-                                                                 test-mode hold (run P5) and is not used.      trees miss the budgets, listed.
-                                                                 Slow register clock pins get a buffer of
-                                                                 their own after the tree and again in the
-                                                                 repair round on the routed database.
+I3       medium    Clock trees were 16 to 19 levels deep, with   Budgets per clock in specification section    Sign-off clocks in R9: no clock
+                   0.848 ns of core_clk skew, and SPI and SRAM   9.1, checked by make clock-trees, which       pin over 150 ps, shift-mode port
+                   leaf nets ran 455 ps of slew after routing.   leaves antenna diodes out. An own tree        skew met. make clock-trees in R9:
+                                                                 builder met them on estimates but broke       every skew budget met, the
+                                                                 test-mode hold (run P5) and is not used.      core_clk and mclk insertion
+                                                                 Slow register clock pins get a buffer of      budgets missed and listed. The
+                                                                 their own after the tree and again in the     check fails on a copy of R7's
+                                                                 repair round, which also balances each tree   database with 9 real pins on one
+                                                                 on the extracted wires and the test clock     leaf net.
+                                                                 against the shift-mode mean (runs E3 and
+                                                                 R8).
 
 I4       high      Hold was repaired at two corners, so SRAM     The flow repairs at the slow, typical and     Sign-off hold in every mode and
-                   pins missed by 0.017 ns at typical, and the   fast corners, and its capture view times the  corner: met in R3 and R7, missed
-                   tester inputs missed shift-mode hold by 1.63  tester inputs against scan_clk for hold. An   in R5 (-0.095 ns) and R6 (-0.003
-                   ns because no view timed them.                input delay set later had removed that        ns).
-                                                                 arrival from scan_en (run E2, fixed in the
+                   pins missed by 0.017 ns at typical, and the   fast corners, and its capture view times the  corner: met in R3, R7, R8 and R9
+                   tester inputs missed shift-mode hold by 1.63  tester inputs against scan_clk for hold. An   (+0.005 ns at spi_mosi in R9),
+                   ns because no view timed them.                input delay set later had removed that        missed in R5 (-0.095 ns) and R6
+                                                                 arrival from scan_en (run E2, fixed in the    (-0.003 ns).
                                                                  SDC). The repair round on the routed
                                                                  database repairs hold on the extracted wires
                                                                  with 0.15 ns of margin.
 
-I5       high      A reset-source gate drove its reset through   flow/reset_tree.tcl builds a buffered tree    Sign-off in R7: recovery met, no
-                   a chain of small buffers, 5.0 ns of slew in   under each domain reset before repair. The    pin over slew, one internal pin
-                   R2 and -0.82 ns of recovery in P4. Routing    repair round on the routed database           over capacitance (0.35 pF against
-                   lengthens other nets past their slew limit.   (flow/eco.tcl) repairs slew and capacitance   0.30 pF), listed.
-                                                                 on the extracted wires.
+I5       high      A reset-source gate drove its reset through   flow/reset_tree.tcl builds a buffered tree    Sign-off in R8 and R9: recovery
+                   a chain of small buffers, 5.0 ns of slew in   under each domain reset before repair. The    met, no core pin over its slew or
+                   R2 and -0.82 ns of recovery in P4. Routing    repair round on the routed database           capacitance limit.
+                   lengthens other nets past their slew limit.   (flow/eco.tcl) repairs slew and capacitance
+                                                                 on the extracted wires, and after routing
+                                                                 buffers the driver of any net still over a
+                                                                 limit (run E3).
 
 I6       medium    The element ports were counted at the 1.2 pF  The ports are inouts and need a board         Listed in signoff/pending with the
                    limit of the board driver that the SDC puts   driver, so the port items stay. The           extrapolated delay (+0.05 ns) and

@@ -827,6 +827,20 @@ leaf nets. In run R4 every SRAM clock pin was also taken by name, and the
 SRAM clocks then came 0.25 ns after the registers that drive their inputs,
 which broke the SRAM input hold by 0.5 ns.
 
+The tree builder balances its trees on placement estimates, and routing
+moves them apart again (run R7 put the four lane branches of core_clk 0.49
+ns apart). The repair round on the routed database (``flow/eco.tcl``)
+therefore balances each tree on the extracted wires. It delays every
+subtree whose earliest register is more than the skew budget less 0.1 ns
+before the clock's latest register with buffers ahead of it, as long as the
+subtree's own latest register keeps 0.1 ns of room. Subtrees with an SRAM
+clock pin or a lockup latch are left alone, so the SRAM lead is kept (run
+E3, ``runs/e3_clock_balance.rst``). In shift mode sign-off holds every port
+register within 1.2 ns of the mean register arrival. Balancing core_clk and
+mclk later raises that mean, so the round ends with the capture clock,
+which reaches every register through the test multiplexers, and delays any
+subtree that arrives more than 0.9 ns before the mean (run R8).
+
 The element output registers load once every four MCLK cycles, but timing
 does not see that enable, so every MCLK edge is checked. Setup has a whole
 MCLK period against the 18 ns output budget.

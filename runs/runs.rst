@@ -33,6 +33,11 @@ R5    00425e4  4         sign-off     +0.49      0         -0.095    0      0   
 E2    (tree)   4         ECO round    +0.48      0         +0.039    n/r    0         n/r           48,765
 R6    1782344  4         sign-off     +0.56      0         -0.003    0      0         1,028,621     48,765
 R7    5a15220  4         sign-off     +0.54      0         +0.079    0      0         1,034,814     48,765
+E3    (tree)   4         ECO round    +0.60      0         +0.050    n/r    0         n/r           48,765
+E4    8a35302  4         ECO round    +0.61      0         +0.054    n/r    0         n/r           48,765
+X2    (tree)   4         ECO round    +0.78      0         +0.003    0      0         n/r           48,765
+R8    8a35302  4         sign-off     +0.61      0         +0.054    0      0         1,036,777     48,765
+R9    dd1edff  4         sign-off     +0.66      0         +0.005    0      0         1,036,580     48,765
 ====  =======  ========  ===========  =========  ========  ========  =====  ========  ============  ======
 
 n/r: not reached by that run. P1 ran on a working tree between commits
@@ -71,6 +76,16 @@ that was brought to a later commit during the run (commit c1ed30a to
 1782344 before the repair round in R6, a9f09b2 to 5a15220 during the clock
 tree stage in R7). The later commits changed only ``flow/eco.tcl`` or files
 that the flow stages before it do not read (``runs/r7_signoff.rst``).
+
+E3 and E4 ran ``flow/eco.tcl`` with the clock balance step on R7's routed
+database, E3 from the working tree before commit 8a35302 and E4 with that
+commit's round, and X2 ran the tree stage with buffers every 200 um, the
+flow's routing and E4's round at 6 threads on R7's placement
+(``runs/e3_clock_balance.rst``). Their figures are the round's own after
+routing. R8 is ``make signoff`` from a clone of 8a35302 that stayed at that
+commit. R9 ran the repair round, the GDS and sign-off of commit dd1edff on
+R8's routed database, since the two commits differ only in the round
+(``runs/r8_signoff.rst``).
 
 The RTL is frozen at commit ad1a7b2, the RTL of runs R1 and R2. A later
 RTL change needs a reason from a report, a review finding or a failing
