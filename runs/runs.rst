@@ -33,6 +33,7 @@ R5    00425e4  4         sign-off     +0.49      0         -0.095    0      0   
 E2    (tree)   4         ECO round    +0.48      0         +0.039    n/r    0         n/r           48,765
 R6    1782344  4         sign-off     +0.56      0         -0.003    0      0         1,028,621     48,765
 R7    5a15220  4         sign-off     +0.54      0         +0.079    0      0         1,034,814     48,765
+X1    (tree)   4         clock tree   n/r        n/r       n/r       n/r    n/r       n/r           48,765
 E3    (tree)   4         ECO round    +0.60      0         +0.050    n/r    0         n/r           48,765
 E4    8a35302  4         ECO round    +0.61      0         +0.054    n/r    0         n/r           48,765
 X2    (tree)   4         ECO round    +0.78      0         +0.003    0      0         n/r           48,765
@@ -82,7 +83,9 @@ database, E3 from the working tree before commit 8a35302 and E4 with that
 commit's round, and X2 ran the tree stage with buffers every 200 um, the
 flow's routing and E4's round at 6 threads on R7's placement
 (``runs/e3_clock_balance.rst``). Their figures are the round's own after
-routing. R8 is ``make signoff`` from a clone of 8a35302 that stayed at that
+routing. X1 rebuilt R7's clock trees with ``-balance_levels``, which the
+tree builder reports as obsolete and ignores, and was judged on that line
+alone. R8 is ``make signoff`` from a clone of 8a35302 that stayed at that
 commit. R9 ran the repair round, the GDS and sign-off of commit dd1edff on
 R8's routed database, since the two commits differ only in the round
 (``runs/r8_signoff.rst``).

@@ -25,8 +25,8 @@ since the two commits differ only in the round. Its verdict was SIGNOFF
 OPEN: 27 checks passed, among them DRC, LVS, IR drop, equivalence,
 gate-level simulation with the memory test, crossings, clocks, record and the
 goals, and only routing and electrical stayed open, each on its listed row.
-The table compares the targets with what R9 measured, bench figures
-included.
+The table compares the targets with what R9 (commit dd1edff, on R8's
+routed database) measured, bench figures included.
 
 | target | specification | measured | where | state |
 |---|---|---|---|---|
