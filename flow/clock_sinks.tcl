@@ -1,6 +1,47 @@
 # ==============================================================================
-# clock_sinks.tcl: a buffer of its own for each slow clock pin
+# clock_sinks.tcl: buffers for slow, long and wide clock nets
 # ==============================================================================
+
+# Centre of a pin in microns
+proc pin_location {pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Timer pin of a database pin
+proc sta_pin {iterm} {
+  return [get_pins [string map {[ \[ ] \]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+# Driver and loads of each net in the clock network, antenna diodes apart
+proc clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master getType] eq "CORE_ANTENNACELL"} continue
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} continue
+    set pin [sta_pin $driver]
+    if {![sta::is_clock $pin]} continue
+    lappend nets [list $pin [lmap load $loads {sta_pin $load}]]
+  }
+  return $nets
+}
+
+# ------------------------------------------------------------------------------
+# Slow sink pins
+# ------------------------------------------------------------------------------
 
 # The tree builder leaves some registers on upper levels of its trees, so
 # their edges reach 0.15 to 0.26 ns where a leaf gives 0.05 to 0.1 ns. Each
@@ -8,27 +49,119 @@
 # buffer beside it, which adds about 0.1 ns of latency to that pin alone.
 # The caller sets the parasitics first.
 #
-# all_registers also returns the SRAMs' functional clock pins (A_CLK, B_CLK),
-# so a slow one gets a buffer too, while its BIST clock pin stays on the leaf
-# net. In run R7 nine of the twelve had a buffer, and the SRAM clock pins
-# still led the registers by 0.92 ns.
-# In run R4 the script also took every SRAM clock pin by name, BIST clocks
-# included, and the SRAM clocks came 0.25 ns after the registers that drive
-# the SRAM inputs, which broke their input hold by 0.5 ns.
-
-proc buffer_clock_sinks {slew_limit name} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set count 0
+# The SRAM clock pins are taken only when asked (on the routed wires), so
+# that no pin gets a buffer that routing would not need. Each such buffer
+# delays the SRAM clock, which must lead the registers: in trial X2 nine
+# functional SRAM clock pins had one from the tree stage and the lead fell
+# to 0.789 ns. all_registers returns the functional pins (A_CLK, B_CLK), and
+# the BIST clock pins are added by name, since the tree builder left five of
+# them at 174 to 248 ps in run R9. In run R4 the script took every SRAM
+# clock pin, slow or not, and the SRAM clocks came 0.25 ns after the
+# registers that drive the SRAM inputs, which broke their input hold by
+# 0.5 ns.
+proc buffer_clock_sinks {slew_limit name {srams 1}} {
+  set pins {}
   foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max_rise] <= $slew_limit} {
-      continue
+    if {$srams || ![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
     }
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [list $x $y] \
+  }
+  if {$srams} {
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+      lappend pins {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name =~ *_BIST_CLK"]
+    }
+  }
+  set count 0
+  foreach pin $pins {
+    if {[get_property $pin slew_max_rise] <= $slew_limit} continue
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [pin_location $pin] \
       -buffer_name ${name}_$count -net_name ${name}_net_$count
     incr count
+  }
+  return $count
+}
+
+# ------------------------------------------------------------------------------
+# Long clock wires
+# ------------------------------------------------------------------------------
+
+# The tree builder does not cut the last wire of a branch. Its trees of two
+# sinks between a clock pad and its test multiplexer ended in 740 to 900 um
+# wires, with 300 to 415 ps at the multiplexer inputs once routed. A clock
+# pin of a multiplexer, clock gate, latch or register that lies more than
+# one and a half steps from its driver gets a buffer every step along the
+# way. The step is long because a buffer every 200 um is slower than the
+# wire that it cuts: in a trial such chains made the mclk multiplexer input
+# 0.28 ns later, and chains on the buffer inputs inside the trees made every
+# tree 0.3 to 0.5 ns longer. Those inputs are therefore left alone, and so
+# are pads, since the forwarded clock's delay sets the element output hold.
+proc buffer_long_clock_wires {step name} {
+  set count 0
+  foreach item [clock_nets] {
+    lassign $item driver loads
+    lassign [pin_location $driver] driver_x driver_y
+    foreach load $loads {
+      set master [get_property [get_cells -of_objects $load] ref_name]
+      if {[regexp {^sg13g2_(buf|inv)_|^sg13g2_IOPad} $master]} continue
+      lassign [pin_location $load] load_x load_y
+      set x $driver_x
+      set y $driver_y
+      set length [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      while {$length > 1.5 * $step} {
+        set x [expr {$x + ($load_x - $x) * $step / $length}]
+        set y [expr {$y + ($load_y - $y) * $step / $length}]
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $load] -location [list $x $y] \
+          -buffer_name ${name}_$count -net_name ${name}_net_$count
+        incr count
+        set length [expr {$length - $step}]
+      }
+    }
+  }
+  return $count
+}
+
+# ------------------------------------------------------------------------------
+# Wide clock nets
+# ------------------------------------------------------------------------------
+
+# The kit's fanout limit holds for clock nets too. With a trunk buffer every
+# 200 um the tree builder drove the 16 leaf buffers of the small spi_sclk
+# tree from its root buffer. The loads of such a net are halved along the
+# longer side of their bounding box until each group fits the limit, and
+# each group gets a buffer at its centre.
+proc fanout_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex [pin_location $load] 0}]
+  set ys [lmap load $loads {lindex [pin_location $load] 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+    >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap load $loads {list $load [lindex [pin_location $load] $axis]}]]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  return [concat \
+    [fanout_groups [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}] $limit] \
+    [fanout_groups [lmap item [lrange $sorted $half end] {lindex $item 0}] $limit]]
+}
+
+proc split_clock_fanout {limit name} {
+  set count 0
+  foreach item [clock_nets] {
+    lassign $item driver loads
+    if {[llength $loads] <= $limit} continue
+    set groups [fanout_groups $loads $limit]
+    if {[llength $groups] > $limit} {
+      error "clock_sinks.tcl: [get_full_name $driver] drives [llength $loads] pins"
+    }
+    foreach group $groups {
+      set xs [lmap load $group {lindex [pin_location $load] 0}]
+      set ys [lmap load $group {lindex [pin_location $load] 1}]
+      set x [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $group -location [list $x $y] \
+        -buffer_name ${name}_$count -net_name ${name}_net_$count
+      incr count
+    }
   }
   return $count
 }

@@ -95,13 +95,15 @@ export SCAN_CHAINS            = 8
 # ------------------------------------------------------------------------------
 
 # The kit's fanout limit of 8 holds for clock nets too, so leaf clusters take
-# eight sinks and the trunk is buffered every 100 um. The tree builder gives
+# eight sinks. The trunk is buffered every 200 um. At 100 um the core_clk and
+# mclk trees took 14 trunk buffers of 0.10 to 0.12 ns each and missed their
+# insertion budgets by 0.05 and 0.66 ns after routing. The tree builder gives
 # the SRAM clock pins a shallow tree of their own, about 1 ns ahead of the
 # registers that drive the SRAM inputs, which is the direction that covers
 # the macros' input hold.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 100
+export CTS_BUF_DISTANCE     = 200
 
 # Repair runs in the hook, after the SDC is read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1

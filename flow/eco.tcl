@@ -285,6 +285,8 @@ estimate_changed
 
 repair_design -slew_margin 20 -cap_margin 30 -verbose
 
+source $::env(PROJECT_ROOT)/flow/clock_sinks.tcl
+
 # A buf_4 beside the driver of each net that a listed pin is on, clock nets
 # apart. Without a name the command crashes. Buffers and nets take names of
 # their own, because where a net and a buffer carry the same name the SPEF
@@ -305,10 +307,8 @@ proc buffer_drivers {names} {
     }
   }
   dict for {name pin} $drivers {
-    set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
     insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name eco_drive -net_name eco_drive_net \
-      -net [get_full_name [get_nets -of_objects $pin]] \
-      -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+      -net [get_full_name [get_nets -of_objects $pin]] -location [pin_location $pin]
   }
   return [dict size $drivers]
 }
@@ -325,7 +325,6 @@ puts "eco driver buffers [buffer_drivers [lindex [read_violators $work/slew_left
 # as after the tree. Routing stretched some leaf nets of the coefficient
 # engine and the TDM receiver to 0.17 to 0.23 ns at the typical corner,
 # against 0.15 ns allowed. The limit below is read at the slow corner.
-source $::env(PROJECT_ROOT)/flow/clock_sinks.tcl
 set sink_count [buffer_clock_sinks 0.15 eco_clock_sink]
 puts "eco clock sink buffers $sink_count"
 estimate_changed
@@ -339,19 +338,26 @@ estimate_changed
 # at 2.27 ns, lane 2 at 2.75 ns), and registers that it left on upper levels
 # of the mclk and tdm_bclk trees came 0.1 ns before the rest. A subtree whose
 # earliest register is more than a window before the clock's latest register
-# gets buffers ahead of it, as long as its own latest register stays 0.1 ns
-# (about one buffer) before that. The window is the specification's skew
-# budget less 0.1 ns for the routing that follows. A subtree that holds an
-# SRAM clock pin or a lockup latch is never delayed, since the SRAM clocks
-# must stay early.
+# gets buffers ahead of it, as long as its own latest register stays 0.15
+# ns (one buffer on a routed wire) before that. In run R9 the room was 0.1
+# ns, and a buffer that took 0.14 ns once routed made mclk's latest register
+# 0.12 ns later. The window is the specification's skew budget less 0.1 ns
+# for the routing that follows, and on core_clk less 0.15 ns: with 0.25 ns
+# and trunk buffers every 200 um, trial X2 ended at 0.333 ns of skew and an
+# SRAM lead of 0.789 ns, and a narrower window lifts the mean register
+# arrival that the lead counts from. A subtree that holds an SRAM clock pin
+# or a lockup latch is never delayed, since the SRAM clocks must stay early.
 #
 # In shift mode the four trees hang below core_clk through the test clock
 # multiplexers, and sign-off holds every port register within 1.2 ns of
 # their mean arrival. In run R8 the balanced core_clk and mclk trees raised
 # that mean, and the 90 spi_sclk registers came 1.245 ns before it. The
 # capture clock scan_clk, which follows the same multiplexers, is therefore
-# balanced last, with no register more than 0.9 ns before the mean.
-set balance_windows {core_clk 0.25 mclk 0.30 tdm_bclk 0.20}
+# balanced last, with no register more than 0.9 ns before the mean. Its
+# delay goes on the test input (A1) of a multiplexer where it can: in run R9
+# it went below the spi_sclk multiplexer, so the functional SPI clock came
+# 0.44 ns later too and the spi_mosi input was left with 0.005 ns of hold.
+set balance_windows {core_clk 0.20 mclk 0.30 tdm_bclk 0.20}
 
 # Late arrival of a clock at a pin at the slow corner, in ns
 proc clock_arrival {pin clock_name} {
@@ -371,9 +377,13 @@ proc clock_arrival {pin clock_name} {
   return $found
 }
 
-# Clock input of a buffer, inverter or clock gate, else ""
-proc clock_input {cell} {
+# Clock input of a buffer, inverter or clock gate, else "". With a test
+# input given, a clock multiplexer is passed through that input.
+proc clock_input {cell {test_input ""}} {
   set master [get_property $cell ref_name]
+  if {$test_input ne "" && [string match sg13g2_mux2_* $master]} {
+    return [get_pins -of_objects $cell -filter "lib_pin_name == $test_input"]
+  }
   if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
     return [get_pins -of_objects $cell -filter "lib_pin_name == A"]
   }
@@ -386,15 +396,11 @@ proc clock_input {cell} {
 # Delays a clock pin by at least the amount, in ns, with a chain of buffers
 # beside it. Returns the buffers added.
 proc delay_clock_pin {pin clock_name amount} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set start [clock_arrival $pin $clock_name]
   set added 0
   while {$added < 8} {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set old_net [get_nets -of_objects $pin]
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $pin] -location [list $x $y] \
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $pin] -location [pin_location $pin] \
       -buffer_name eco_clock_delay -net_name eco_clock_delay_net
     est::estimate_parasitic_net $old_net
     est::estimate_parasitic_net [get_nets -of_objects $pin]
@@ -405,7 +411,7 @@ proc delay_clock_pin {pin clock_name amount} {
   return $added
 }
 
-proc balance_clock {clock_name window {anchor latest}} {
+proc balance_clock {clock_name window {anchor latest} {test_input ""}} {
   sta::find_timing_cmd 0
 
   # Sinks, and the cells above each up to the first cell that is no buffer,
@@ -436,7 +442,7 @@ proc balance_clock {clock_name window {anchor latest}} {
       set input ""
       if {[llength $driver] == 1} {
         set cell [get_cells -of_objects $driver]
-        set input [clock_input $cell]
+        set input [clock_input $cell $test_input]
       }
       if {$input eq ""} {
         dict set parent $node ""
@@ -498,7 +504,7 @@ proc balance_clock {clock_name window {anchor latest}} {
     if {![dict exists $low $node] || [dict get $low $node] >= $target} continue
     set need [expr {$target - [dict get $low $node]}]
     set room [expr {$latest - [dict get $high $node] - 0.02}]
-    if {![dict exists $held $node] && $room >= $need + 0.1} {
+    if {![dict exists $held $node] && $room >= $need + 0.15} {
       incr buffers [delay_clock_pin [dict get $input_pin $node] $clock_name $need]
       incr delayed
     } elseif {[dict exists $children $node]} {
@@ -515,7 +521,7 @@ foreach pass {1 2} {
   dict for {clock_name window} $balance_windows {
     balance_clock $clock_name $window
   }
-  balance_clock scan_clk 0.9 mean
+  balance_clock scan_clk 0.9 mean A1
 }
 estimate_changed
 report_stage design
@@ -669,6 +675,15 @@ report_stage after
 # over a limit at any corner gets a buffer at its driver on the extracted
 # wires, the nets at the new buffers are routed again, and the database is
 # written again, for at most two rounds.
+#
+# Hold is repaired in the same rounds where it is below 0.03 ns at any
+# corner. In trial X2 the hold margin of 0.15 ns before routing fell to
+# 0.003 ns at the fast corner after it, on scan paths into an SRAM collar
+# whose clock leaves the routing had moved.
+proc worst_hold {} {
+  return [tcl::mathfunc::min {*}[lmap corner {slow typ fast} {sta::worst_slack -min -scene $corner}]]
+}
+
 set last_rounds 0
 while {$last_rounds < 2} {
   set pins {}
@@ -677,7 +692,8 @@ while {$last_rounds < 2} {
       lappend pins {*}[lindex [read_violators $work/after_${check}_$corner.rpt] 0]
     }
   }
-  if {[llength $pins] == 0} break
+  set hold [worst_hold]
+  if {[llength $pins] == 0 && $hold >= 0.03} break
   incr last_rounds
 
   remove_fillers
@@ -685,6 +701,11 @@ while {$last_rounds < 2} {
   set pins_routed [net_pins]
   global_route -start_incremental
   puts "eco last repair $last_rounds: driver buffers [buffer_drivers $pins]"
+  if {$hold < 0.03} {
+    repair_timing -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
+    puts [format "eco last repair %d: hold %.3f ns, repaired to %.3f ns on the extracted wires" \
+      $last_rounds $hold [worst_hold]]
+  }
   place_changed $cells_routed
 
   set rerouted 0

@@ -8,13 +8,21 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/asrc_chip.sdc
 
 # ------------------------------------------------------------------------------
-# Clock pins with slow edges
+# Wide nets, long wires and slow clock pins
 # ------------------------------------------------------------------------------
 
 source $::env(PROJECT_ROOT)/flow/clock_sinks.tcl
 estimate_parasitics -placement
-set sink_count [buffer_clock_sinks 0.12 clock_sink]
-utl::report "Clock sinks: $sink_count pins over 0.12 ns got a buffer"
+set split_count [split_clock_fanout 8 clock_split]
+utl::report "Clock fanout: $split_count buffers split nets over 8 loads"
+
+estimate_parasitics -placement
+set wire_count [buffer_long_clock_wires 400 clock_wire]
+utl::report "Clock wires: $wire_count buffers on long wires to clock pins"
+
+estimate_parasitics -placement
+set sink_count [buffer_clock_sinks 0.12 clock_sink 0]
+utl::report "Clock sinks: $sink_count register pins over 0.12 ns got a buffer"
 
 # ------------------------------------------------------------------------------
 # Timing repair
