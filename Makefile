@@ -60,7 +60,8 @@ picture: place
 # own, from which ORFS writes the final database, netlist, SPEF and GDS.
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/asrc_chip/eco
 ECO_WORK      = $(FLOW_WORK)/eco
-ECO_INPUTS    = $(FLOW_RESULTS)/5_route.odb flow/eco.tcl constraints/asrc_chip.sdc
+ECO_INPUTS    = $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/clock_sinks.tcl flow/set_rc.tcl \
+                constraints/asrc_chip.sdc
 
 eco: route
 	$(MAKE) --no-print-directory $(FINAL_RESULTS)/6_final.odb

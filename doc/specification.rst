@@ -811,35 +811,50 @@ those pins is met by delay on the data outputs.
 
 The trees are built by the flow's tree builder from the placed sinks, with
 leaf clusters of at most eight registers within 60 um and trunk buffers every
-100 um, so the kit's fanout limit of 8 holds on every clock net. A builder of
-the project's own, with a repeated trunk from each pad and a subtree behind
-every clock gate, met the budgets below on placement estimates, but in the
-capture view it put the MCLK registers 3 ns behind the core_clk registers
-through the test multiplexers, and hold repair then stretched the
-configuration crossings past their bound (run P5, ``runs/p4_unit_placement.rst``).
-It is not used. After the tree, every register clock pin whose estimated
-edge is over 0.12 ns at the slow corner gets a buffer of its own
-(``flow/clock_sinks.tcl``), because the tree builder leaves some registers
-on upper levels of its trees. The SRAMs' functional clock pins count as
-register clock pins there, and in run R7 nine of the twelve had such a
-buffer, while the SRAM clock pins still led the registers by 0.92 ns. Their BIST clock pins stay on the
-leaf nets. In run R4 every SRAM clock pin was also taken by name, and the
-SRAM clocks then came 0.25 ns after the registers that drive their inputs,
-which broke the SRAM input hold by 0.5 ns.
+200 um. With buffers every 100 um the latest mclk register sat behind 14
+trunk buffers and missed its insertion budget by 0.66 ns after routing (run
+R9). A builder of the project's own, with a repeated trunk from each pad and
+a subtree behind every clock gate, met the budgets below on placement
+estimates, but in the capture view it put the MCLK registers 3 ns behind the
+core_clk registers through the test multiplexers, and hold repair then
+stretched the configuration crossings past their bound (run P5,
+``runs/p4_unit_placement.rst``). It is not used.
+
+Three steps follow the tree builder (``flow/clock_sinks.tcl``). Every clock
+net with more than eight loads is split into groups of at most eight by
+location, each behind a buffer at its centre, so the kit's fanout limit of 8
+holds on every clock net. Every clock pin of a multiplexer, clock gate,
+latch or register that lies more than 600 um from its driver gets a buffer
+every 400 um on the way, because the tree builder leaves the last wire of a
+branch uncut and the multiplexer inputs behind the pads' two-sink trees
+reached 300 to 415 ps at the slow corner. A buffer every 200 um there was
+0.28 ns slower than the wire. Last, every register clock pin whose
+estimated edge is over 0.12 ns at the slow corner gets a buffer of its own,
+because the tree builder leaves some registers on upper levels of its trees.
+The SRAM clock pins, functional and BIST, are left to the repair round,
+which buffers those over 0.15 ns on the extracted wires. Each such buffer
+delays an SRAM clock that must lead the registers. In run R4 every SRAM
+clock pin was taken by name, and the SRAM clocks then came 0.25 ns after the
+registers that drive their inputs, which broke the SRAM input hold by 0.5
+ns.
 
 The tree builder balances its trees on placement estimates, and routing
 moves them apart again (run R7 put the four lane branches of core_clk 0.49
 ns apart). The repair round on the routed database (``flow/eco.tcl``)
 therefore balances each tree on the extracted wires. It delays every
-subtree whose earliest register is more than the skew budget less 0.1 ns
-before the clock's latest register with buffers ahead of it, as long as the
-subtree's own latest register keeps 0.1 ns of room. Subtrees with an SRAM
-clock pin or a lockup latch are left alone, so the SRAM lead is kept (run
-E3, ``runs/e3_clock_balance.rst``). In shift mode sign-off holds every port
-register within 1.2 ns of the mean register arrival. Balancing core_clk and
-mclk later raises that mean, so the round ends with the capture clock,
-which reaches every register through the test multiplexers, and delays any
-subtree that arrives more than 0.9 ns before the mean (run R8).
+subtree whose earliest register is more than a window before the clock's
+latest register with buffers ahead of it, as long as the subtree's own
+latest register keeps 0.15 ns of room, about one buffer on a routed wire.
+The window is the skew budget less 0.1 ns, and on core_clk less 0.15 ns,
+which also lifts the mean register arrival that the SRAM lead counts from.
+Subtrees with an SRAM clock pin or a lockup latch are left alone, so the
+SRAM lead is kept (run E3, ``runs/e3_clock_balance.rst``). In shift mode
+sign-off holds every port register within 1.2 ns of the mean register
+arrival. Balancing core_clk and mclk later raises that mean, so the round
+ends with the capture clock, which reaches every register through the test
+multiplexers, and delays any subtree that arrives more than 0.9 ns before
+the mean (run R8). That delay goes on the multiplexer's test input where it
+can, so the functional clock behind it keeps its arrival.
 
 The element output registers load once every four MCLK cycles, but timing
 does not see that enable, so every MCLK edge is checked. Setup has a whole

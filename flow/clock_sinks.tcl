@@ -2,12 +2,16 @@
 # clock_sinks.tcl: buffers for slow, long and wide clock nets
 # ==============================================================================
 
-# Centre of a pin in microns
-proc pin_location {pin} {
+# Centre of a pin in microns, from the database or the timer
+proc iterm_location {iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc pin_location {pin} {
+  return [iterm_location [sta::sta_to_db_pin $pin]]
 }
 
 # Timer pin of a database pin
@@ -79,6 +83,112 @@ proc buffer_clock_sinks {slew_limit name {srams 1}} {
     incr count
   }
   return $count
+}
+
+# ------------------------------------------------------------------------------
+# Test clock multiplexer inputs
+# ------------------------------------------------------------------------------
+
+# The mclk pad feeds the test multiplexer and the forwarded clock pad, and
+# the spi_sclk pad the multiplexer and a copy of it that the tree builder
+# made. For two such sinks the tree builder puts a root buffer midway
+# between them, so the multiplexer's functional input ran through it and
+# back (2.5 mm of wire in place of 1.7 mm, 0.83 ns from the first buffer
+# after the mclk pad to the multiplexer on the routed wires of trial X3).
+# Each multiplexer's functional input is moved up to the earliest buffer or
+# pad on its branch that lies no more than the slack farther from it than
+# its own driver, and the tree buffers that then drive nothing but dummy
+# loads are removed with their nets. Returns the inputs moved.
+proc buffer_input {inst} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return [$inst findITerm A]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A dummy load of the tree builder has no net on its output
+proc is_dummy_load {inst} {
+  set output [output_iterm $inst]
+  return [expr {$output ne "" && [$output getNet] eq "NULL"
+    && [string match sg13g2_inv_* [[$inst getMaster] getName]]}]
+}
+
+proc remove_dead_branch {net} {
+  set block [ord::get_db_block]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {![is_dummy_load $inst]} {
+        return
+      }
+    }
+    if {$driver eq "" || [buffer_input $driver] eq ""} {
+      return
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    set upstream [[buffer_input $driver] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+proc shorten_mux_inputs {slack} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} continue
+    set input [$inst findITerm A0]
+    set net [$input getNet]
+    if {$net eq "NULL" || ![sta::is_clock [sta_pin $input]]} continue
+    lassign [iterm_location $input] x y
+    set candidates {}
+    set current $net
+    while {$current ne "NULL"} {
+      set driver ""
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} break
+      lassign [iterm_location $driver] driver_x driver_y
+      lappend candidates [list $current [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+      set upstream [buffer_input [$driver getInst]]
+      if {$upstream eq ""} break
+      set current [$upstream getNet]
+    }
+    set limit [expr {[lindex $candidates 0 1] + $slack}]
+    set target $net
+    foreach candidate [lrange $candidates 1 end] {
+      lassign $candidate candidate_net distance
+      if {$distance <= $limit} {
+        set target $candidate_net
+      }
+    }
+    if {$target eq $net} continue
+    utl::report "Clock multiplexer [$inst getName]: A0 moved from [$net getName] to [$target getName]"
+    $input disconnect
+    $input connect $target
+    remove_dead_branch $net
+    incr moved
+  }
+  return $moved
 }
 
 # ------------------------------------------------------------------------------

@@ -8,10 +8,13 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/asrc_chip.sdc
 
 # ------------------------------------------------------------------------------
-# Wide nets, long wires and slow clock pins
+# Multiplexer inputs, wide nets, long wires and slow clock pins
 # ------------------------------------------------------------------------------
 
 source $::env(PROJECT_ROOT)/flow/clock_sinks.tcl
+set mux_count [shorten_mux_inputs 100]
+utl::report "Clock multiplexers: $mux_count functional inputs moved up their branch"
+
 estimate_parasitics -placement
 set split_count [split_clock_fanout 8 clock_split]
 utl::report "Clock fanout: $split_count buffers split nets over 8 loads"
