@@ -214,26 +214,27 @@ I2       high      Global route read +0.09 ns (-0.41 ns on its   Layer RC fitted
                    -2.644 ns. Metal5 capacitance was half the    flow/set_rc.tcl.                              R2's layout.
                    extracted value and via resistance a tenth.
 
-I3       medium    Clock trees were 16 to 19 levels deep, with   Budgets per clock in specification section    Sign-off clocks in R9: no clock
-                   0.848 ns of core_clk skew, and SPI and SRAM   9.1, checked by make clock-trees, which       pin over 150 ps, shift-mode port
-                   leaf nets ran 455 ps of slew after routing.   leaves antenna diodes out. An own tree        skew met. make clock-trees in R9:
-                                                                 builder met them on estimates but broke       every skew budget met, the
-                                                                 test-mode hold (run P5) and is not used.      core_clk and mclk insertion
-                                                                 Slow register clock pins get a buffer of      budgets missed and listed. The
-                                                                 their own after the tree and again in the     check fails on a copy of R7's
-                                                                 repair round, which also balances each tree   database with 9 real pins on one
-                                                                 on the extracted wires and the test clock     leaf net.
-                                                                 against the shift-mode mean (runs E3 and
-                                                                 R8).
+I3       medium    Clock trees were 16 to 19 levels deep, with   Budgets per clock in specification section    make clock-trees in R11: every
+                   0.848 ns of core_clk skew, and SPI and SRAM   9.1, checked by make clock-trees, which       insertion and skew budget met,
+                   leaf nets ran 455 ps of slew after routing.   leaves antenna diodes out. Trunk buffers      SRAM lead 0.763 ns against 0.8
+                                                                 every 200 um, wide clock nets split, the      ns and one clock gate input at
+                                                                 test multiplexers fed from the first buffer   174 ps at slow, listed. Sign-off
+                                                                 after their pad, sink buffers on slow clock   clocks in R11: no clock pin over
+                                                                 pins, and a balance of each tree on the       150 ps, shift-mode port skew
+                                                                 extracted wires in the repair round (runs     met. The check fails on a copy
+                                                                 E3, X3, X4, R10, R11). An own tree builder    of R7's database with 9 real
+                                                                 met the budgets on estimates but broke        pins on one leaf net.
+                                                                 test-mode hold (run P5) and is not used.
 
 I4       high      Hold was repaired at two corners, so SRAM     The flow repairs at the slow, typical and     Sign-off hold in every mode and
-                   pins missed by 0.017 ns at typical, and the   fast corners, and its capture view times the  corner: met in R3, R7, R8 and R9
-                   tester inputs missed shift-mode hold by 1.63  tester inputs against scan_clk for hold. An   (+0.005 ns at spi_mosi in R9),
-                   ns because no view timed them.                input delay set later had removed that        missed in R5 (-0.095 ns) and R6
-                                                                 arrival from scan_en (run E2, fixed in the    (-0.003 ns).
-                                                                 SDC). The repair round on the routed
-                                                                 database repairs hold on the extracted wires
-                                                                 with 0.15 ns of margin.
+                   pins missed by 0.017 ns at typical, and the   fast corners, and its capture view times the  corner: met in R3, R7 to R11
+                   tester inputs missed shift-mode hold by 1.63  tester inputs against scan_clk for hold. An   (+0.065 ns in R11), missed in
+                   ns because no view timed them.                input delay set later had removed that        R5 (-0.095 ns) and R6 (-0.003
+                                                                 arrival from scan_en (run E2, fixed in the    ns). In R11 routing left -0.004
+                                                                 SDC). The repair round repairs hold on the    ns at fast, which the repair
+                                                                 extracted wires with 0.15 ns of margin, and   after routing mended.
+                                                                 again after routing where less than 0.03 ns
+                                                                 is left.
 
 I5       high      A reset-source gate drove its reset through   flow/reset_tree.tcl builds a buffered tree    Sign-off in R8 and R9: recovery
                    a chain of small buffers, 5.0 ns of slew in   under each domain reset before repair. The    met, no core pin over its slew or

@@ -120,7 +120,8 @@ not taken yet, for three faults that the clock report shows:
 Its fast-corner hold after routing, +0.003 ns, also leaves no margin. The
 SRAM tree shortened less than the register trees, so the lead fell from
 R7's 0.919 ns to 0.789 ns. X2 is the next step for the insertion budgets, with the SPI root
-net split, the SRAM tree shortened and a full sign-off run.
+net split, the SRAM tree shortened and a full sign-off run. Trials X3 and X4 and
+runs R10 and R11 took that step (``runs/r10_signoff.rst``).
 
 4 Not checked
 =============

@@ -39,6 +39,10 @@ E4    8a35302  4         ECO round    +0.61      0         +0.054    n/r    0   
 X2    (tree)   4         ECO round    +0.78      0         +0.003    0      0         n/r           48,765
 R8    8a35302  4         sign-off     +0.61      0         +0.054    0      0         1,036,777     48,765
 R9    dd1edff  4         sign-off     +0.66      0         +0.005    0      0         1,036,580     48,765
+X3    62bae8f  4         clock tree   n/r        n/r       n/r       n/r    n/r       n/r           48,765
+X4    50f3934  4         clock tree   n/r        n/r       n/r       n/r    n/r       n/r           48,765
+R10   62bae8f  4         sign-off     +0.58      0         +0.060    0      0         1,028,758     48,765
+R11   50f3934  4         sign-off     +0.47      0         +0.065    0      0         1,029,458     48,765
 ====  =======  ========  ===========  =========  ========  ========  =====  ========  ============  ======
 
 n/r: not reached by that run. P1 ran on a working tree between commits
@@ -89,6 +93,14 @@ alone. R8 is ``make signoff`` from a clone of 8a35302 that stayed at that
 commit. R9 ran the repair round, the GDS and sign-off of commit dd1edff on
 R8's routed database, since the two commits differ only in the round
 (``runs/r8_signoff.rst``).
+
+X3 and X4 ran the tree stage of commits 62bae8f and 50f3934 on R8's
+placement and were judged on placement estimates with
+``scripts/clock_tree_report.tcl``. A route and round of X3 at 6 threads was
+stopped in its last routing, once R10 on the same trees had given the same
+round lines. R10 and R11 are ``make signoff`` from clones
+of 62bae8f and 50f3934 into empty build folders, each at one commit from
+clone to verdict (``runs/r10_signoff.rst``).
 
 The RTL is frozen at commit ad1a7b2, the RTL of runs R1 and R2. A later
 RTL change needs a reason from a report, a review finding or a failing

@@ -2,16 +2,16 @@ name,figure,value
 asrc_chip,bench_frames,136
 asrc_chip,bench_latency,142
 asrc_chip,bench_underruns,0
-asrc_chip,cell_area_um2,1.03658e+06
+asrc_chip,cell_area_um2,1.02946e+06
 asrc_chip,core_area_um2,3.26098e+06
 asrc_chip,die_area_um2,6.72406e+06
-asrc_chip,excepted_endpoints,18387
+asrc_chip,excepted_endpoints,18357
 asrc_chip,exceptions,20
-asrc_chip,hold_slack_ns,0.004797
+asrc_chip,hold_slack_ns,0.065041
 asrc_chip,max_delays_ns,191.385
 asrc_chip,period_ns,8.695
-asrc_chip,power_mw,40.0346
-asrc_chip,setup_slack_ns,0.661416
+asrc_chip,power_mw,39.2789
+asrc_chip,setup_slack_ns,0.473858
 asrc_chip,synth_cells,52904
-asrc_chip,timed_endpoints,78040
-asrc_chip,wire_length_um,3.2734e+06
+asrc_chip,timed_endpoints,78024
+asrc_chip,wire_length_um,3.2257e+06
