@@ -20,8 +20,9 @@ func, shift and mbist modes at the slow, typical and fast corners. Its
 verdict was SIGNOFF FAIL on one item, `record`: against the figures of the
 previous final run (R9) in `runs/signoff.csv`, setup slack fell from +0.661
 to +0.474 ns, 0.014 ns more than the 2% of the period that the check
-allows, and 30 fewer endpoints lie under timing exceptions. Both follow
-from the shorter clock trees of this round, and setup is still met.
+allows, and 30 fewer endpoints lie under timing exceptions. Both changed
+with this round's clock trees, setup is still met, and the cause of its
+fall was not traced.
 `runs/signoff.csv` was renewed from R11 after the run. Apart from `record`,
 26 checks passed, among them DRC, LVS, IR drop, equivalence, gate-level
 simulation with the memory test, crossings, clocks and the goals, and only
