@@ -106,8 +106,9 @@ proc buffer_input {inst} {
   return [$inst findITerm A]
 }
 
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
+# Output pin of a cell or driver of a net, else ""
+proc output_iterm {object} {
+  foreach iterm [$object getITerms] {
     if {[$iterm isOutputSignal]} {
       return $iterm
     }
@@ -123,18 +124,18 @@ proc is_dummy_load {inst} {
 }
 
 proc remove_dead_branch {net} {
-  set block [ord::get_db_block]
   while {$net ne "NULL"} {
-    set driver ""
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        set driver $inst
-      } elseif {![is_dummy_load $inst]} {
+      if {![$iterm isOutputSignal] && ![is_dummy_load [$iterm getInst]]} {
         return
       }
     }
-    if {$driver eq "" || [buffer_input $driver] eq ""} {
+    set output [output_iterm $net]
+    if {$output eq ""} {
+      return
+    }
+    set driver [$output getInst]
+    if {[buffer_input $driver] eq ""} {
       return
     }
     foreach iterm [$net getITerms] {
@@ -160,12 +161,7 @@ proc shorten_mux_inputs {slack} {
     set candidates {}
     set current $net
     while {$current ne "NULL"} {
-      set driver ""
-      foreach iterm [$current getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
+      set driver [output_iterm $current]
       if {$driver eq ""} break
       lassign [iterm_location $driver] driver_x driver_y
       lappend candidates [list $current [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
@@ -173,6 +169,7 @@ proc shorten_mux_inputs {slack} {
       if {$upstream eq ""} break
       set current [$upstream getNet]
     }
+    if {[llength $candidates] < 2} continue
     set limit [expr {[lindex $candidates 0 1] + $slack}]
     set target $net
     foreach candidate [lrange $candidates 1 end] {
