@@ -179,7 +179,9 @@ setup, +0.065 ns hold). ``scripts/test_results.py`` renewed
 
 After the run, ``signoff run --record`` on R11's build renewed
 ``runs/signoff.csv``, and ``signoff/pending`` was renewed to R11's
-misses.
+misses. Commit daa9e32 then tidied ``flow/clock_sinks.tcl`` without a change
+of behaviour: the tree stage on R8's placement at 6 threads gives the same
+database with it as with 50f3934 (``4_1_cts.odb`` sha1 81a282eea58c).
 
 5 Before and after
 ==================
