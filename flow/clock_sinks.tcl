@@ -53,26 +53,30 @@ proc clock_nets {} {
 # buffer beside it, which adds about 0.1 ns of latency to that pin alone.
 # The caller sets the parasitics first.
 #
-# The SRAM clock pins are taken only when asked (on the routed wires), so
-# that no pin gets a buffer that routing would not need. Each such buffer
-# delays the SRAM clock, which must lead the registers: in trial X2 nine
-# functional SRAM clock pins had one from the tree stage and the lead fell
-# to 0.789 ns. all_registers returns the functional pins (A_CLK, B_CLK), and
-# the BIST clock pins are added by name, since the tree builder left five of
-# them at 174 to 248 ps in run R9. In run R4 the script took every SRAM
-# clock pin, slow or not, and the SRAM clocks came 0.25 ns after the
-# registers that drive the SRAM inputs, which broke their input hold by
-# 0.5 ns.
-proc buffer_clock_sinks {slew_limit name {srams 1}} {
+# The SRAM clock pins and the clock gate inputs are taken only on the
+# routed wires (routed set), so that no pin gets a buffer that routing
+# would not need. Each such buffer delays the SRAM clock, which must lead
+# the registers: in trial X2 nine functional SRAM clock pins had one from
+# the tree stage and the lead fell to 0.789 ns. all_registers returns the
+# functional pins (A_CLK, B_CLK), and the BIST clock pins are added by name,
+# since the tree builder left five of them at 174 to 248 ps in run R9. In
+# run R4 the script took every SRAM clock pin, slow or not, and the SRAM
+# clocks came 0.25 ns after the registers that drive the SRAM inputs, which
+# broke their input hold by 0.5 ns. The lane clock gates hang on the SRAM
+# leaves of the core_clk tree, and in run R11 one of them ended at 174 ps.
+proc buffer_clock_sinks {slew_limit name {routed 1}} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
-    if {$srams || ![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    if {$routed || ![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
       lappend pins $pin
     }
   }
-  if {$srams} {
+  if {$routed} {
     foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
       lappend pins {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name =~ *_BIST_CLK"]
+    }
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"] {
+      lappend pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
     }
   }
   set count 0

@@ -411,22 +411,46 @@ proc delay_clock_pin {pin clock_name amount} {
   return $added
 }
 
-proc balance_clock {clock_name window {anchor latest} {test_input ""}} {
+# Sinks of a clock, and the cells above each up to the first cell that is
+# no buffer, inverter or clock gate. Returns a dict of arrival (registers
+# by name), held (nodes above an SRAM, a test input or a latch), fixed
+# (nodes above an SRAM or a test input), parent, children, input_pin, top
+# and latest.
+proc clock_subtrees {clock_name {test_input ""}} {
   sta::find_timing_cmd 0
 
-  # Sinks, and the cells above each up to the first cell that is no buffer,
-  # inverter or clock gate
   set arrival [dict create]
   set held [dict create]
+  set fixed [dict create]
   set parent [dict create]
   set children [dict create]
   set input_pin [dict create]
   set top {}
   set latest 0
-  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+
+  # The SRAM BIST clock pins are no register pins, and the functional clock
+  # stops at the test multiplexer inputs, so both are added by name. A
+  # subtree above them is held like one above an SRAM: in a trial of the
+  # lead step below, a leaf that held an SRAM BIST clock pin and two test
+  # inputs was delayed whole, and scan_clk came 0.6 ns later in the mclk
+  # and tdm_bclk trees.
+  set sinks [all_registers -clock [get_clocks $clock_name] -clock_pins]
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    lappend sinks {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name =~ *_BIST_CLK"]
+  }
+  if {$test_input eq ""} {
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*" *clk_mux*u_cell] {
+      lappend sinks {*}[get_pins -of_objects $cell -filter "lib_pin_name == A1"]
+    }
+  }
+
+  foreach pin $sinks {
     set name [get_full_name $pin]
     set ref [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match RM_* $ref] || [string match sg13g2_dl* $ref]} {
+    if {[string match RM_* $ref] || [string match sg13g2_mux2_* $ref]} {
+      dict set held $name 1
+      dict set fixed $name 1
+    } elseif {[string match sg13g2_dl* $ref]} {
       dict set held $name 1
     } else {
       set time [clock_arrival $pin $clock_name]
@@ -461,8 +485,24 @@ proc balance_clock {clock_name window {anchor latest} {test_input ""}} {
     error "eco.tcl: $clock_name reaches no register"
   }
 
-  # Earliest and latest register below each node, and the nodes above an
-  # SRAM or a latch
+  foreach group {held fixed} {
+    dict for {name unused} [set $group] {
+      set node $name
+      while {$node ne ""} {
+        dict set $group $node 1
+        set node [dict get $parent $node]
+      }
+    }
+  }
+  return [dict create arrival $arrival held $held fixed $fixed parent $parent \
+    children $children input_pin $input_pin top $top latest $latest]
+}
+
+proc balance_clock {clock_name window {anchor latest} {test_input ""}} {
+  set tree [clock_subtrees $clock_name $test_input]
+  dict with tree {}
+
+  # Earliest and latest register below each node
   set low [dict create]
   set high [dict create]
   dict for {name time} $arrival {
@@ -474,13 +514,6 @@ proc balance_clock {clock_name window {anchor latest} {test_input ""}} {
       if {![dict exists $high $node] || $time > [dict get $high $node]} {
         dict set high $node $time
       }
-      set node [dict get $parent $node]
-    }
-  }
-  dict for {name unused} $held {
-    set node $name
-    while {$node ne ""} {
-      dict set held $node 1
       set node [dict get $parent $node]
     }
   }
@@ -523,6 +556,71 @@ foreach pass {1 2} {
   }
   balance_clock scan_clk 0.9 mean A1
 }
+
+# ------------------------------------------------------------------------------
+# SRAM clock lead
+# ------------------------------------------------------------------------------
+
+# The SRAM clock pins must lead the core_clk registers by 0.8 to 1.5 ns,
+# means at the slow corner, so that the SRAM input hold is met without delay
+# cells. In run R11 the sink buffers on slow SRAM clock pins made the SRAM
+# clocks later, and the lead ended at 0.763 ns. Where the lead is short of
+# 0.9 ns (0.1 ns kept for the routing that follows), each highest subtree
+# without an SRAM clock pin or a test input is delayed by the shortfall, as
+# far as the latest register stays within 2.7 ns (the core_clk insertion
+# budget less the same 0.1 ns). A lockup latch moves with its subtree here,
+# unlike in the balance, because the whole register tree moves together.
+# The arrivals carry the SDC's late derate, which the budgets leave out.
+proc lead_clock {clock_name lead_target insertion_limit} {
+  set late_derate 1.05
+  set tree [clock_subtrees $clock_name]
+  dict with tree {}
+
+  set register_mean [expr {[::tcl::mathop::+ {*}[dict values $arrival]] \
+    / [dict size $arrival] / $late_derate}]
+  set sram_times {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ni {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}} continue
+      set time [clock_arrival $pin $clock_name]
+      if {$time eq ""} {
+        error "eco.tcl: $clock_name does not reach [get_full_name $pin]"
+      }
+      lappend sram_times $time
+    }
+  }
+  if {[llength $sram_times] == 0} {
+    error "eco.tcl: $clock_name reaches no SRAM clock pin"
+  }
+  set sram_mean [expr {[::tcl::mathop::+ {*}$sram_times] / [llength $sram_times] / $late_derate}]
+  set lead [expr {$register_mean - $sram_mean}]
+  set shift [expr {min($lead_target - $lead, $insertion_limit - $latest / $late_derate)}]
+
+  set delayed 0
+  set buffers 0
+  if {$shift > 0.0} {
+    set queue $top
+    while {[llength $queue]} {
+      set node [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[dict exists $fixed $node]} {
+        if {[dict exists $children $node]} {
+          lappend queue {*}[dict get $children $node]
+        }
+      } elseif {[dict exists $input_pin $node]} {
+        incr buffers [delay_clock_pin [dict get $input_pin $node] $clock_name \
+          [expr {$shift * $late_derate}]]
+        incr delayed
+      }
+    }
+  }
+  puts [format "eco lead %s SRAM mean %.3f ns, register mean %.3f ns, lead %.3f ns,\
+    shift %.3f ns, %d subtrees delayed with %d buffers" \
+    $clock_name $sram_mean $register_mean $lead [expr {max($shift, 0.0)}] $delayed $buffers]
+}
+
+lead_clock core_clk 0.90 2.70
+balance_clock scan_clk 0.9 mean A1
 estimate_changed
 report_stage design
 # Hold takes 0.15 ns of margin, because clock nets that the sink buffers
