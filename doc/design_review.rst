@@ -214,25 +214,27 @@ I2       high      Global route read +0.09 ns (-0.41 ns on its   Layer RC fitted
                    -2.644 ns. Metal5 capacitance was half the    flow/set_rc.tcl.                              R2's layout.
                    extracted value and via resistance a tenth.
 
-I3       medium    Clock trees were 16 to 19 levels deep, with   Budgets per clock in specification section    make clock-trees in R11: every
+I3       medium    Clock trees were 16 to 19 levels deep, with   Budgets per clock in specification section    make clock-trees in R12: every
                    0.848 ns of core_clk skew, and SPI and SRAM   9.1, checked by make clock-trees, which       insertion and skew budget met,
-                   leaf nets ran 455 ps of slew after routing.   leaves antenna diodes out. Trunk buffers      SRAM lead 0.763 ns against 0.8
-                                                                 every 200 um, wide clock nets split, the      ns and one clock gate input at
-                                                                 test multiplexers fed from the first buffer   174 ps at slow, listed. Sign-off
-                                                                 after their pad, sink buffers on slow clock   clocks in R11: no clock pin over
-                                                                 pins, and a balance of each tree on the       150 ps, shift-mode port skew
-                                                                 extracted wires in the repair round (runs     met. The check fails on a copy
-                                                                 E3, X3, X4, R10, R11). An own tree builder    of R7's database with 9 real
-                                                                 met the budgets on estimates but broke        pins on one leaf net.
-                                                                 test-mode hold (run P5) and is not used.
+                   leaf nets ran 455 ps of slew after routing.   leaves antenna diodes out. Trunk buffers      SRAM lead 0.935 ns, worst clock
+                                                                 every 200 um, wide clock nets split, the      pin 123 ps at slow. Sign-off
+                                                                 test multiplexers fed from the first buffer   clocks in R12: no clock pin over
+                                                                 after their pad, sink buffers on slow clock   150 ps, shift-mode port skew met.
+                                                                 pins and clock gate inputs, a balance of      The check fails on a copy of R7's
+                                                                 each tree on the extracted wires, and a       database with 9 real pins on one
+                                                                 shift of the register subtrees where the      leaf net.
+                                                                 SRAM lead is short (runs E3, X3, X4, R10,
+                                                                 R11, E6, R12). An own tree builder met the
+                                                                 budgets on estimates but broke test-mode
+                                                                 hold (run P5) and is not used.
 
 I4       high      Hold was repaired at two corners, so SRAM     The flow repairs at the slow, typical and     Sign-off hold in every mode and
-                   pins missed by 0.017 ns at typical, and the   fast corners, and its capture view times the  corner: met in R3, R7 to R11
-                   tester inputs missed shift-mode hold by 1.63  tester inputs against scan_clk for hold. An   (+0.065 ns in R11), missed in
+                   pins missed by 0.017 ns at typical, and the   fast corners, and its capture view times the  corner: met in R3, R7 to R12
+                   tester inputs missed shift-mode hold by 1.63  tester inputs against scan_clk for hold. An   (+0.051 ns in R12), missed in
                    ns because no view timed them.                input delay set later had removed that        R5 (-0.095 ns) and R6 (-0.003
-                                                                 arrival from scan_en (run E2, fixed in the    ns). In R11 routing left -0.004
+                                                                 arrival from scan_en (run E2, fixed in the    ns). In R12 routing left +0.013
                                                                  SDC). The repair round repairs hold on the    ns at fast, which the repair
-                                                                 extracted wires with 0.15 ns of margin, and   after routing mended.
+                                                                 extracted wires with 0.15 ns of margin, and   after routing raised.
                                                                  again after routing where less than 0.03 ns
                                                                  is left.
 

@@ -832,8 +832,10 @@ reached 300 to 415 ps at the slow corner. A buffer every 200 um there was
 estimated edge is over 0.12 ns at the slow corner gets a buffer of its own,
 because the tree builder leaves some registers on upper levels of its trees.
 The SRAM clock pins, functional and BIST, are left to the repair round,
-which buffers those over 0.15 ns on the extracted wires. Each such buffer
-delays an SRAM clock that must lead the registers. In run R4 every SRAM
+which buffers those over 0.15 ns on the extracted wires, and so are the
+clock gate inputs, which the tree builder hangs on the SRAM leaves (run R11
+left one at 174 ps). Each buffer on an SRAM pin delays an SRAM clock that
+must lead the registers. In run R4 every SRAM
 clock pin was taken by name, and the SRAM clocks then came 0.25 ns after the
 registers that drive their inputs, which broke the SRAM input hold by 0.5
 ns.
@@ -855,6 +857,16 @@ ends with the capture clock, which reaches every register through the test
 multiplexers, and delays any subtree that arrives more than 0.9 ns before
 the mean (run R8). That delay goes on the multiplexer's test input where it
 can, so the functional clock behind it keeps its arrival.
+
+After the balance the round measures the SRAM lead. The sink buffers on slow
+SRAM clock pins make the SRAM clocks later, and in run R11 the lead ended at
+0.763 ns. Where the lead is short of 0.9 ns, each highest core_clk subtree
+that holds no SRAM clock pin and no test multiplexer input is delayed by
+the shortfall, which moves every register and leaves the SRAM leaves and
+the capture clock's path into the other trees where they are. These are the
+register tree below the pad and the five clock gates. The shift stops where
+the latest register would pass 2.7 ns, 0.1 ns inside the insertion budget
+(trial E6, ``runs/r12_signoff.rst``).
 
 The element output registers load once every four MCLK cycles, but timing
 does not see that enable, so every MCLK edge is checked. Setup has a whole

@@ -43,6 +43,9 @@ X3    62bae8f  4         clock tree   n/r        n/r       n/r       n/r    n/r 
 X4    50f3934  4         clock tree   n/r        n/r       n/r       n/r    n/r       n/r           48,765
 R10   62bae8f  4         sign-off     +0.58      0         +0.060    0      0         1,028,758     48,765
 R11   50f3934  4         sign-off     +0.47      0         +0.065    0      0         1,029,458     48,765
+E5    (tree)   4         ECO round    +0.58      0         +0.056    n/r    0         n/r           48,765
+E6    c221393  4         ECO round    +0.57      0         +0.051    n/r    0         n/r           48,765
+R12   c221393  4         sign-off     +0.57      0         +0.051    0      0         1,029,977     48,765
 ====  =======  ========  ===========  =========  ========  ========  =====  ========  ============  ======
 
 n/r: not reached by that run. P1 ran on a working tree between commits
@@ -101,6 +104,13 @@ stopped in its last routing, once R10 on the same trees had given the same
 round lines. R10 and R11 are ``make signoff`` from clones
 of 62bae8f and 50f3934 into empty build folders, each at one commit from
 clone to verdict (``runs/r10_signoff.rst``).
+
+E5 and E6 ran the repair round with the SRAM clock lead step on R11's
+routed database at the round's 8 threads, E5 from the working tree before
+commit c221393 and E6 with that commit's round. Their figures are the
+round's own after routing. R12 is ``make signoff`` from a clone of
+c221393 into an empty build folder, at one commit from clone to verdict
+(``runs/r12_signoff.rst``).
 
 The RTL is frozen at commit ad1a7b2, the RTL of runs R1 and R2. A later
 RTL change needs a reason from a report, a review finding or a failing

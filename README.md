@@ -8,50 +8,49 @@ a CIC, and drive 32 unit DAC elements through four fifth-order, nine-level
 noise shapers with data-weighted averaging. The chip `asrc_chip` is one flat
 level with 64 pads, eight SRAM macros and a 115 MHz core clock.
 
-![routed asrc_chip with seal ring and fill, run R11](runs/layout_route.png)
+![routed asrc_chip with seal ring and fill, run R12](runs/layout_route.png)
 
 ## Status
 
-The design is **not signed off**. The last `make signoff` run is R11
-(`runs/r10_signoff.rst`), which built the chip from a clone of commit
-50f3934 into an empty build folder, through the repair round on the routed
+The design is **not signed off**. The last `make signoff` run is R12
+(`runs/r12_signoff.rst`), which built the chip from a clone of commit
+c221393 into an empty build folder, through the repair round on the routed
 database to the GDS with seal ring and fill, and ran every check in the
 func, shift and mbist modes at the slow, typical and fast corners. Its
-verdict was SIGNOFF FAIL on one item, `record`: against the figures of the
-previous final run (R9) in `runs/signoff.csv`, setup slack fell from +0.661
-to +0.474 ns, 0.014 ns more than the 2% of the period that the check
-allows, and 30 fewer endpoints lie under timing exceptions. Both changed
-with this round's clock trees, setup is still met, and the cause of its
-fall was not traced.
-`runs/signoff.csv` was renewed from R11 after the run. Apart from `record`,
-26 checks passed, among them DRC, LVS, IR drop, equivalence, gate-level
-simulation with the memory test, crossings, clocks and the goals, and only
-routing and electrical stayed open, each on its listed row. The table
-compares the targets with what R11 (commit 50f3934) measured, bench figures
-included.
+verdict was SIGNOFF OPEN: 27 checks passed, among them DRC, LVS, IR drop,
+equivalence, gate-level simulation with the memory test, crossings, clocks,
+the goals and `record` (against R11's figures in `runs/signoff.csv`), and
+only routing and electrical stayed open, each on its listed row. Every
+project check passed, the clock-tree budgets and the SRAM clock lead
+included. The command itself still ended with an error, only because
+`signoff/pending` held a row for the clock-tree check under which nothing
+failed any more. That row was removed after the run, and the project
+checks, run again on R12's build against the new list, passed. The table
+compares the targets with what R12 (commit c221393) measured, bench
+figures included.
 
 | target | specification | measured | where | state |
 |---|---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at slow corner | setup met in every mode and corner, worst +0.474 ns at slow | R11 slack | met |
-| hold | 50 ps uncertainty | met in every mode and corner, worst +0.065 ns at fast (shift mode, an SRAM collar's scan input) | R11 slack | met |
-| mclk, tdm_bclk, spi_sclk | 40.69, 40.69, 100 ns | met in setup and hold at every corner | R11 slack | met |
-| element outputs | 18 ns against elem_clk into 10 pF | output setup and hold met at every corner (hold +0.237 ns at fast); the 10 pF load lies past the bidirectional and tristate pads' tables, which end at 10 pF | R11 slack, electrical | open (kit tables) |
-| scan | 8 chains within 5%, shift at 25 MHz | 8 chains of 913 to 914 flops (0.11%), flush through every chain passes; shift mode met in setup and hold at every corner, port registers within 0.581 ns of their mean (1.2 allowed) | R11 slack, clocks, `make scan-shift` | met |
-| memory test | march at 115 MHz, netlist simulation, BIST mode at both corners | march passes on the routed netlist from four start states (gatesim); every SRAM's read data is captured directly in flops; mbist mode met in setup and hold at every corner | R11 gatesim, slack, `make sram-capture` | met |
-| clock trees | fanout 8, slew 150 ps typical; budgets of specification section 9.1 | no clock pin over 150 ps at typical (worst 42 ps); every insertion and skew budget met at slow (core_clk 2.543 / 0.287 ns, mclk 2.580 / 0.249 ns); SRAM lead 0.763 ns against 0.8 to 1.5 ns; 1 pin over 150 ps at slow (174 ps) | R11 clocks, `make clock-trees` | slew, insertion and skew met, SRAM lead open |
-| frame latency | at most 160 core cycles | 142 | R11 bench | met |
-| underruns | 0 | 0 | R11 bench | met |
-| frames checked | at least 128 | 136, bit-exact against the models | R11 bench | met |
-| core | square, 56% utilization | 1,804.80 x 1,806.84 um, 56% at the floorplan | R11 placement | met |
-| die | at most 6,724,100 um2 | 2,593.08 um square, 6,724,064 um2 | R11 goals | met |
+| core clock | 115 MHz (8.695 ns) at slow corner | setup met in every mode and corner, worst +0.568 ns at slow | R12 slack | met |
+| hold | 50 ps uncertainty | met in every mode and corner, worst +0.051 ns at fast (a lane result into the result buffer's scan input) | R12 slack | met |
+| mclk, tdm_bclk, spi_sclk | 40.69, 40.69, 100 ns | met in setup and hold at every corner | R12 slack | met |
+| element outputs | 18 ns against elem_clk into 10 pF | output setup and hold met at every corner (setup +17.09 ns at slow, hold +0.236 ns at fast); the 10 pF load lies past the bidirectional and tristate pads' tables, which end at 10 pF | R12 slack, electrical | open (kit tables) |
+| scan | 8 chains within 5%, shift at 25 MHz | 8 chains of 913 to 914 flops (0.11%), flush through every chain passes; shift mode met in setup and hold at every corner, port registers within 0.665 ns of their mean (1.2 allowed) | R12 slack, clocks, `make scan-shift` | met |
+| memory test | march at 115 MHz, netlist simulation, BIST mode at both corners | march passes on the routed netlist from four start states (gatesim); every SRAM's read data is captured directly in flops; mbist mode met in setup and hold at every corner | R12 gatesim, slack, `make sram-capture` | met |
+| clock trees | fanout 8, slew 150 ps typical; budgets of specification section 9.1 | no clock pin over 150 ps at typical (worst 42 ps) or at slow (worst 123 ps); every insertion and skew budget met at slow (core_clk 2.585 / 0.308 ns, mclk 2.594 / 0.264 ns, tdm_bclk 2.183 / 0.154 ns, spi_sclk 1.568 / 0.010 ns); SRAM lead 0.935 ns (0.8 to 1.5) | R12 clocks, `make clock-trees` | met |
+| frame latency | at most 160 core cycles | 142 | R12 bench | met |
+| underruns | 0 | 0 | R12 bench | met |
+| frames checked | at least 128 | 136, bit-exact against the models | R12 bench | met |
+| core | square, 56% utilization | 1,804.80 x 1,806.84 um, 56% at the floorplan | R12 placement | met |
+| die | at most 6,724,100 um2 | 2,593.08 um square, 6,724,064 um2 | R12 goals | met |
 | cells | about 32,000 | 48,765 logic cells (specification section 8.1.1 gives them by unit) | synthesis | over the estimate |
-| routing | Metal1 to Metal5, no overflow, no DRC | 0 overflow, 0 router violations, 3.23 m of wire | R11 routing | met but for the pads' TopMetal2 pins (tool row) |
-| IR drop | at most 3% per rail | 0.30% on VDD, 0.27% on VSS at 39.3 mW (workload) | R11 ir, power | met |
-| DRC, LVS | kit decks, no waiver | DRC clean with the main, extra and density rules (the 823 Pad.fR markers where a bond pad meets its I/O cell lie inside the pad black boxes and are not counted); LVS 24 of 24 | R11 drc, lvs | met |
-| seal ring, fill | kit seal ring, density rules | seal ring at the die edge; density deck passes on the filled GDS | R11 drc, `make density` | met |
-| electrical | Liberty slew, capacitance and fanout limits | no pin over slew; over capacitance only the 32 element ports and 9 pads at the board load | R11 electrical | open (board load) |
-| coverage | 90% lines and branches | 97.3% lines, 95.8% branches | R11 coverage | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | R11 mutants | met |
+| routing | Metal1 to Metal5, no overflow, no DRC | 0 overflow, 0 router violations, 3.23 m of wire | R12 routing | met but for the pads' TopMetal2 pins (tool row) |
+| IR drop | at most 3% per rail | 0.30% on VDD, 0.27% on VSS at 39.3 mW (workload) | R12 ir, power | met |
+| DRC, LVS | kit decks, no waiver | DRC clean with the main, extra and density rules (the 823 Pad.fR markers where a bond pad meets its I/O cell lie inside the pad black boxes and are not counted); LVS 24 of 24 | R12 drc, lvs | met |
+| seal ring, fill | kit seal ring, density rules | seal ring at the die edge; density deck passes on the filled GDS | R12 drc, `make density` | met |
+| electrical | Liberty slew, capacitance and fanout limits | no pin over slew; over capacitance only the 32 element ports and 9 pads at the board load | R12 electrical | open (board load) |
+| coverage | 90% lines and branches | 97.3% lines, 95.8% branches | R12 coverage | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | R12 mutants | met |
 
 ### Closed in this round
 
@@ -71,13 +70,15 @@ included.
   extracted wires and routes the changed nets again. It is part of
   `make signoff`. After routing it buffers the driver of any net still over
   its slew or capacitance limit, and repairs hold again where routing left
-  less than 0.03 ns (R11: from -0.004 to +0.065 ns at the fast corner).
+  less than 0.03 ns (R12: from +0.013 to +0.051 ns at the fast corner).
 - The clock trees meet every insertion and skew budget of specification
-  section 9.1 (R11). The trunk is buffered every 200 um, wide clock nets
-  are split to the fanout limit, the test multiplexers take their
-  functional clock from the first buffer after the pad, and the repair
-  round balances each tree on the extracted wires (runs E3, X3, X4, R10,
-  R11).
+  section 9.1, and the SRAM clock pins lead the registers by 0.935 ns
+  (R12). The trunk is buffered every 200 um, wide clock nets are split to
+  the fanout limit, the test multiplexers take their functional clock from
+  the first buffer after the pad, and the repair round balances each tree
+  on the extracted wires, buffers slow clock gate inputs, and delays the
+  register subtrees where the SRAM lead is short of 0.9 ns (runs E3, X3,
+  X4, R10, R11, E6, R12).
 - Every SRAM's read data is captured directly in flops
   (`make sram-capture`), the cells are given by unit in the specification,
   and the concurrent requests at the ports and registers are in
@@ -85,32 +86,29 @@ included.
 
 ### Open
 
-- The SRAM clock pins lead the registers by 0.763 ns, against the 0.8 to
-  1.5 ns of specification section 9.1, and the clock input of lane 1's
-  clock gate is at 174 ps at the slow corner, where the check is stricter
-  than sign-off's typical limit (`make clock-trees`, listed). Sign-off found
-  no hold miss at the SRAM pins. In R10 the round's balance buffers came out
-  slower once routed than the round had measured them, and mclk missed its
-  skew and insertion budgets there. Why was not traced further
-  (`runs/r10_signoff.rst`).
 - The element and MISO pads carry their 10 pF board load past the end of
   their Liberty tables (+0.05 ns by extrapolation), and the board driver of
   every inout port is held to its 1.2 pF limit. These stay listed.
 - `routing`: the router check counts the ports' pin shapes on the TopMetal2
-  bond pads as routing above Metal5. Tried again in R10 and R11 with
-  signoff 1.6d: unchanged. It stays as a row whose reason starts with
-  `tool:`.
-- R11's own verdict failed `record` against R9's figures. The renewed
-  `runs/signoff.csv` holds R11's figures, and no run has read it yet.
+  bond pads as routing above Metal5. Tried again in R12 with signoff 1.6d:
+  unchanged. It stays as a row whose reason starts with `tool:`.
+- In the repair round the capture view read -0.405 ns of hold at the TDM
+  data input once the lead step's buffer joined the core_clk pad net, where
+  the routed wires show no such miss, and the round's hold repair added
+  buffers there. The path was not traced (`runs/r12_signoff.rst`). In R10
+  the round's balance buffers came out slower once routed than the round
+  had measured them, which was not traced either.
+- `runs/signoff.csv` holds R11's figures, which R12's `record` check passed
+  against. It was not renewed from R12.
 
 ## Release 1.1
 
 Release 1.1 is commit 35ce9b0, tagged v1.1. Its design (RTL, constraints,
 flow and sign-off configuration) is that of commit 5a15220, which run R7
-built and judged. The commits since then, with runs R8 to R11, are not
+built and judged. The commits since then, with runs R8 to R12, are not
 released. The chip is **not signed off**: the release carries the misses
 that its README and `signoff/pending` list. `make handoff` built the
-hand-off views from R7's database for the release, and again from R11's
+hand-off views from R7's database for the release, and again from R12's
 database, and read each back (`doc/integration.rst`, section 6).
 
 ## RTL freeze
