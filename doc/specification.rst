@@ -866,7 +866,11 @@ the shortfall, which moves every register and leaves the SRAM leaves and
 the capture clock's path into the other trees where they are. These are the
 register tree below the pad and the five clock gates. The shift stops where
 the latest register would pass 2.7 ns, 0.1 ns inside the insertion budget
-(trial E6, ``runs/r12_signoff.rst``).
+(trial E6, ``runs/r12_signoff.rst``). In run R12 the lead reached 0.935
+ns, but mostly on the SRAM side: the delay buffer took the register tree's
+root buffer off the core_clk pad's net, whose faster edge made the SRAM
+tree about 0.15 ns earlier, and the register tree's root moved by only
+0.02 ns.
 
 The element output registers load once every four MCLK cycles, but timing
 does not see that enable, so every MCLK edge is checked. Setup has a whole

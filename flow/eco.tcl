@@ -430,10 +430,10 @@ proc clock_subtrees {clock_name {test_input ""}} {
 
   # The SRAM BIST clock pins are no register pins, and the functional clock
   # stops at the test multiplexer inputs, so both are added by name. A
-  # subtree above them is held like one above an SRAM: in a trial of the
+  # subtree above them is held like one above an SRAM: in trial E5 of the
   # lead step below, a leaf that held an SRAM BIST clock pin and two test
-  # inputs was delayed whole, and scan_clk came 0.6 ns later in the mclk
-  # and tdm_bclk trees.
+  # inputs was delayed whole, which delayed that SRAM clock and the capture
+  # clock of the mclk and tdm_bclk trees with it.
   set sinks [all_registers -clock [get_clocks $clock_name] -clock_pins]
   foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
     lappend sinks {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name =~ *_BIST_CLK"]

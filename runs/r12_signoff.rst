@@ -51,10 +51,11 @@ not seen before.
 
 E5 ran the lead step without that last change. Its shift of 0.175 ns went
 on the leaf that drives hist2's B_BIST_CLK, the mclk and tdm_bclk
-multiplexers' test inputs and lane 2's clock gate, as one subtree. The
-capture clock then reached the mclk and tdm_bclk trees later, and the
-round's hold repair started from -0.492 ns at the slow corner on the TDM
-data input. E6 is the committed round (commit c221393).
+multiplexers' test inputs and lane 2's clock gate, as one subtree, so that
+SRAM clock pin and the capture clock into the mclk and tdm_bclk trees were
+delayed too. On the routed wires the latest capture-clock register came
+at 3.253 ns in E5 and at 3.091 ns in E6. E6 is the committed round (commit
+c221393).
 
 The round's own lines of E6:
 
@@ -135,18 +136,36 @@ project checks passed          6 of 7       7 of 7
 =============================  ===========  ===========
 
 The clock figures are ``make clock-trees`` on the flow's final SPEF at the
-slow corner, the rest sign-off's.
+slow corner, the rest sign-off's. The lead rose by 0.172 ns, of which 0.140
+ns came from earlier SRAM clocks and 0.032 ns from later registers
+(section 4).
+
+After the run one comment of ``flow/eco.tcl`` was corrected (the trial
+that it cites); no command of the round changed.
 
 4 Not checked or open
 =====================
 
-- In E6 the round's hold repair still started from -0.405 ns at the slow
-  corner on the TDM data input (940 endpoints, against 875 in R11), and
-  the capture clock's latest register read 3.794 ns in the round against
-  3.091 ns on the routed wires. The lead buffer on the core_clk pad's net
-  makes the round estimate that 1.4 mm net again, which likely moves the
-  capture clock in the round's view only. The path was not traced, and the
-  hold buffers that the repair put there stay in the design.
+- After the lead step the round's hold repair started from -0.492 ns (E5)
+  and -0.405 ns (E6) at the slow corner on the TDM data input (940
+  endpoints in E6, against 875 and -0.135 ns in R11), and the capture
+  clock's latest register read 3.880 and 3.794 ns there, against 3.284 ns
+  before the step and 3.253 and 3.091 ns on the routed wires. The lead
+  buffer on the core_clk pad's net makes the round estimate that 1.4 mm
+  net again, which likely moves the capture clock in the round's view
+  only. The path was not traced, and the hold buffers that the repair put
+  there stay in the design.
+- The lead was reached mostly on the SRAM side, not as the step planned.
+  The step's buffer took the register tree's root buffer (sg13g2_buf_16)
+  off the core_clk pad's net, whose load fell from 205.6 to 163.0 fF and
+  whose edge at the slow corner from 0.592 to 0.462 ns (sign-off's setup
+  reports of R11 and R12). The SRAM tree's first buffer, on the same net,
+  became about 0.15 ns faster, and the SRAM mean fell from 1.616 to 1.476
+  ns. The register tree's root moved by only +0.02 ns, since the new
+  sg13g2_buf_2 (0.344 ns with that edge) replaced most of the 0.461 ns
+  that the root buffer had taken with the slower edge, and the register
+  mean rose from 2.379 to 2.411 ns. The round measures the lead before the
+  step and does not measure it again after it.
 - The lead step measures with the round's estimates on the changed nets;
   the 0.1 ns kept for routing was enough in E6 (0.934 ns after routing
   against 0.9 ns planned), with no margin study behind it.

@@ -92,6 +92,11 @@ figures included.
 - `routing`: the router check counts the ports' pin shapes on the TopMetal2
   bond pads as routing above Metal5. Tried again in R12 with signoff 1.6d:
   unchanged. It stays as a row whose reason starts with `tool:`.
+- The SRAM lead of R12 (0.935 ns) came mostly from earlier SRAM clocks,
+  not from the later registers that the lead step planned: its buffer took
+  the register tree's root off the core_clk pad's net, whose faster edge
+  made the SRAM tree about 0.15 ns earlier. The round does not measure the
+  lead again after the step (`runs/r12_signoff.rst`).
 - In the repair round the capture view read -0.405 ns of hold at the TDM
   data input once the lead step's buffer joined the core_clk pad net, where
   the routed wires show no such miss, and the round's hold repair added
