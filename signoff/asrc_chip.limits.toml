@@ -87,16 +87,20 @@ uncertainty_ns = [0.05, 1.221]
 name    = "*"
 load_ff = 10000                     # board load on every output
 
+# The TDM source and the mode-0 SPI master launch on the falling edge with
+# the required 16 ns and 45 ns, and the chip samples on the rising edge, so
+# the maximum is counted from the rising edge: half a period plus the delay
+# (40.69 / 2 + 16 and 100 / 2 + 45). The minimum stays against the rising edge.
 [[timing.port]]
 name     = ["tdm_fsync", "tdm_sdata"]
 modes    = ["func", "mbist"]
-input_ns = [2.0, 16.0]              # against tdm_bclk
+input_ns = [2.0, 36.345]            # against the rising edge of tdm_bclk
 against  = "pin"
 
 [[timing.port]]
 name     = "spi_mosi"
 modes    = ["func", "mbist"]
-input_ns = [0.0, 45.0]              # against spi_sclk
+input_ns = [0.0, 95.0]              # against the rising edge of spi_sclk
 against  = "pin"
 
 [[timing.port]]
