@@ -28,6 +28,7 @@ module hist_writer #(
   logic             frame_sync;
   logic             frame_reference_q;
   logic             frame_pending;
+  logic             frame_take;
   logic             write_pending_q;
   logic [7:0]       write_index_q;
   logic [3:0][23:0] write_data_q;
@@ -47,10 +48,16 @@ module hist_writer #(
 
   assign frame_pending = frame_sync != frame_reference_q;
 
+  // A write that waited for a march or a busy history is issued with the
+  // held index and reaches the macro one cycle later with the held data. A
+  // frame that arrives in the issue cycle is taken one cycle later, so that
+  // the data still belongs to the index.
+  assign frame_take = frame_pending && !(write_issue && !read_issue);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_reference_q <= 1'b0;
-    end else if (frame_pending) begin
+    end else if (frame_take) begin
       frame_reference_q <= frame_sync;
     end
   end
@@ -61,7 +68,7 @@ module hist_writer #(
     if (!rst_n) begin
       write_index_q <= '0;
       write_data_q  <= '0;
-    end else if (frame_pending) begin
+    end else if (frame_take) begin
       write_index_q <= frame_index;
       for (int c = 0; c < 4; c++) begin
         write_data_q[c] <= frame_samples[24*c +: 24];
@@ -91,7 +98,7 @@ module hist_writer #(
       last_written_index <= '0;
       history_valid      <= 1'b0;
     end else begin
-      if (frame_pending) begin
+      if (frame_take) begin
         write_pending_q <= 1'b1;
       end else if (write_issue && !read_issue) begin
         write_pending_q <= 1'b0;

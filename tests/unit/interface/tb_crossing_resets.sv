@@ -197,7 +197,7 @@ module tb_crossing_resets;
     .sync_stage     (u_core.u_hist_writer.u_frame_sync.stage_q),
     .sync_q         (u_core.u_hist_writer.frame_sync),
     .reference      (u_core.u_hist_writer.frame_reference_q),
-    .taken          (u_core.u_hist_writer.frame_pending)
+    .taken          (u_core.u_hist_writer.frame_take)
   );
 
   crossing_watch #(.NAME("TDM frame to MCLK"), .RECEIVER_PERIOD(MCLK_PERIOD)) u_frame_to_mclk (

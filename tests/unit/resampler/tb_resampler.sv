@@ -48,6 +48,7 @@ module tb_resampler;
   logic [11:0] coef_address     = '0;
   logic [31:0] coef_write_data  = '0;
   logic        latency_clear    = 1'b0;
+  logic [7:0]  stored_address   = '0;
 
   // --------------------------------------------------------------------------
   // Interconnect
@@ -104,6 +105,7 @@ module tb_resampler;
   logic [1:0][95:0] result_samples;
   logic [1:0]       result_window_error;
   logic [7:0]       memory_fail;
+  logic [31:0]      stored_word [4];
 
   logic [LANES-1:0][50:0] lane_sum;
   logic [LANES-1:0][50:0] lane_carry;
@@ -288,6 +290,8 @@ module tb_resampler;
       .mbist_bus  (16'd0),
       .mbist_fail (memory_fail[4 + c])
     );
+
+    assign stored_word[c] = u_hist.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[stored_address];
   end
 
   // --------------------------------------------------------------------------
@@ -525,6 +529,140 @@ module tb_resampler;
     end
   endtask
 
+  // Samples that differ in every frame and channel
+  function automatic logic [95:0] marked(input logic [7:0] index);
+    logic [95:0] samples;
+    for (int c = 0; c < 4; c++) begin
+      samples[24*c +: 24] = {4'(c + 1), 4'hA, index, ~index};
+    end
+    return samples;
+  endfunction
+
+  task automatic raise_request(input logic [26:0] word);
+    @(negedge clk);
+    request_word = word;
+    #(3.0);
+    request_toggle = ~request_toggle;
+  endtask
+
+  // Word index of every history macro must hold the samples of frame index.
+  task automatic compare(input logic [7:0] index);
+    logic [95:0] samples;
+    samples        = marked(index);
+    stored_address = index;
+    #(0.1);
+    for (int c = 0; c < 4; c++) begin
+      if (stored_word[c] !== {8'd0, samples[24*c +: 24]}) begin
+        errors++;
+        $display("ERROR: channel %0d history word %0d holds %h, expected %h", c, index, stored_word[c][23:0],
+                 samples[24*c +: 24]);
+      end
+    end
+  endtask
+
+  // Called at the falling edge of the cycle in which the waiting write is
+  // issued. A frame that is not pending there would let the test pass on a
+  // design that still takes it at the issue edge.
+  task automatic meeting(input logic [7:0] index);
+    #(1.0);
+    if (!u_hist_writer.write_issue || u_hist_writer.read_issue || !u_hist_writer.frame_pending) begin
+      errors++;
+      $display("ERROR: frame %0d missed the issue cycle of the waiting write", index);
+    end
+  endtask
+
+  // Frame N-1 waits for the end of the memory test. The toggle of frame N
+  // reaches frame_sync at the second rising edge after it, and the test
+  // falls before the next one, so the write is issued in that cycle.
+  task automatic resumed();
+    logic [7:0] index;
+    bit         done;
+
+    index = last_written_index + 8'd1;
+    @(negedge clk);
+    memory_test = 1'b1;
+    wait_cycles(2);
+    raise_frame(index, marked(index));
+    wait_cycles(8);
+
+    raise_frame(index + 8'd1, marked(index + 8'd1));
+    wait_cycles(2);
+    @(negedge clk);
+    memory_test = 1'b0;
+    meeting(index + 8'd1);
+
+    written(index + 8'd1, 10, done);
+    if (!done) begin
+      errors++;
+      $display("ERROR: frame %0d not written after the memory test", index + 8'd1);
+    end
+    compare(index);
+    compare(index + 8'd1);
+  endtask
+
+  // With eight lanes frame N-1 arrives during a frame computation, and frame
+  // N becomes pending in the first cycle with the history free. A first
+  // request of the same word measures that cycle.
+  task automatic freed();
+    logic [7:0]  index;
+    logic [26:0] word;
+    int          length;
+    int          cycles;
+    bit          done;
+
+    index            = last_written_index + 8'd1;
+    word             = {1'b0, last_written_index - 8'd16, 18'd0};
+    resampler_enable = 1'b1;
+
+    raise_request(word);
+    length = 0;
+    do begin
+      @(negedge clk);
+      length++;
+    end while (!history_busy && length < TIMEOUT);
+    while (history_busy && length < TIMEOUT) begin
+      @(negedge clk);
+      length++;
+    end
+    wait_cycles(20);
+    if (length < 20 || length >= TIMEOUT) begin
+      errors++;
+      $display("ERROR: history busy for %0d cycles of a request", length);
+      return;
+    end
+
+    raise_request(word);
+    cycles = 0;
+    do begin
+      @(negedge clk);
+      cycles++;
+    end while (!history_busy && cycles < TIMEOUT);
+    raise_frame(index, marked(index));
+    cycles++;
+    while (cycles < length - 3) begin
+      @(negedge clk);
+      cycles++;
+    end
+
+    raise_frame(index + 8'd1, marked(index + 8'd1));
+    @(negedge clk);
+    if (!history_busy || !u_hist_writer.write_pending_q) begin
+      errors++;
+      $display("ERROR: frame %0d write did not wait for the history", index);
+    end
+    @(negedge clk);
+    meeting(index + 8'd1);
+
+    written(index + 8'd1, 10, done);
+    if (!done) begin
+      errors++;
+      $display("ERROR: frame %0d not written after the history was free", index + 8'd1);
+    end
+    wait_cycles(20);
+    compare(index);
+    compare(index + 8'd1);
+  endtask
+
   initial begin
     string       vector_file;
     string       image_file;
@@ -625,11 +763,18 @@ module tb_resampler;
       errors++;
       $display("ERROR: latency %0d above %0d", bench_latency, LATENCY_MAX);
     end
-    errors += port_conflicts + test_accesses + toggle_short;
 
     $display("lanes %0d: %0d requests, %0d frames computed, %0d window errors, %0d underruns",
              LANES, requests, frame_count, window_error_count, underrun_count);
     $display("latency %0d core cycles", bench_latency);
+
+    // Frame arriving as a waiting history write is issued
+    resumed();
+    if (LANES == 8) begin
+      freed();
+    end
+    errors += port_conflicts + test_accesses + toggle_short;
+
     if (errors == 0) begin
       $display("PASS");
     end else begin
