@@ -179,9 +179,13 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
 set tdm_inputs [get_ports {tdm_fsync tdm_sdata}]
 
+# The source launches on the falling edge of BCLK and settles within 16 ns,
+# and the chip samples on the rising edge. The maximum is given against the
+# rising edge, half a period later, and the 2 ns minimum against the rising
+# edge itself.
 if {$mode ne "shift"} {
-  set_input_delay -clock tdm_bclk -max 16.0 $tdm_inputs
-  set_input_delay -clock tdm_bclk -min 2.0  $tdm_inputs
+  set_input_delay -clock tdm_bclk -max 36.345 $tdm_inputs
+  set_input_delay -clock tdm_bclk -min 2.0 $tdm_inputs
 }
 
 # ------------------------------------------------------------------------------
@@ -192,7 +196,9 @@ if {$mode eq "shift"} {
   set miso_budget $shift_budget
 } else {
   set miso_budget 50.0
-  set_input_delay  -clock spi_sclk -max 45.0 [get_ports spi_mosi]
+  # Mode 0: the master changes MOSI on the falling edge of SCLK, so its 45 ns
+  # count from half a period before the sampling rising edge.
+  set_input_delay  -clock spi_sclk -max 95.0 [get_ports spi_mosi]
   set_input_delay  -clock spi_sclk -min 0.0  [get_ports spi_mosi]
   set_output_delay -clock spi_sclk -max $miso_budget [get_ports spi_miso]
   set_output_delay -clock spi_sclk -min 0.0  [get_ports spi_miso]

@@ -102,7 +102,7 @@ proc buffer_clock_sinks {slew_limit name {routed 1}} {
 # Each multiplexer's functional input is moved up to the earliest buffer or
 # pad on its branch that lies no more than the slack farther from it than
 # its own driver, and the tree buffers that then drive nothing but dummy
-# loads are removed with their nets. Returns the inputs moved.
+# loads are removed with their nets.
 proc buffer_input {inst} {
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     return ""
@@ -154,40 +154,65 @@ proc remove_dead_branch {net} {
   }
 }
 
-proc shorten_mux_inputs {slack} {
+proc shorten_clock_input {input slack} {
+  set net [$input getNet]
+  if {$net eq "NULL" || ![sta::is_clock [sta_pin $input]]} {
+    return 0
+  }
+  lassign [iterm_location $input] x y
+  set candidates {}
+  set current $net
+  while {$current ne "NULL"} {
+    set driver [output_iterm $current]
+    if {$driver eq ""} break
+    lassign [iterm_location $driver] driver_x driver_y
+    lappend candidates [list $current [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    set upstream [buffer_input [$driver getInst]]
+    if {$upstream eq ""} break
+    set current [$upstream getNet]
+  }
+  if {[llength $candidates] < 2} {
+    return 0
+  }
+  set limit [expr {[lindex $candidates 0 1] + $slack}]
+  set target $net
+  foreach candidate [lrange $candidates 1 end] {
+    lassign $candidate candidate_net distance
+    if {$distance <= $limit} {
+      set target $candidate_net
+    }
+  }
+  if {$target eq $net} {
+    return 0
+  }
+  set inst [$input getInst]
+  utl::report "Clock multiplexer [$inst getName]: [[$input getMTerm] getName] moved from [$net getName] to [$target getName]"
+  $input disconnect
+  $input connect $target
+  remove_dead_branch $net
+  return 1
+}
+
+# The test input (A1) moves up the core_clk tree in the same way, with
+# test_slack, where the multiplexer's functional clock is one of
+# test_clocks. The tree builder hangs these inputs on leaves of the SRAM
+# tree, 0.6 ns after its first buffer at the slow corner. In test mode that
+# delay falls on the registers that sample the TDM and SPI data inputs, and
+# their 1 ns tester hold turns it into delay cells on the functional paths
+# of the falling-edge inputs.
+proc shorten_mux_inputs {slack test_clocks test_slack} {
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} continue
-    set input [$inst findITerm A0]
-    set net [$input getNet]
-    if {$net eq "NULL" || ![sta::is_clock [sta_pin $input]]} continue
-    lassign [iterm_location $input] x y
-    set candidates {}
-    set current $net
-    while {$current ne "NULL"} {
-      set driver [output_iterm $current]
-      if {$driver eq ""} break
-      lassign [iterm_location $driver] driver_x driver_y
-      lappend candidates [list $current [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-      set upstream [buffer_input [$driver getInst]]
-      if {$upstream eq ""} break
-      set current [$upstream getNet]
-    }
-    if {[llength $candidates] < 2} continue
-    set limit [expr {[lindex $candidates 0 1] + $slack}]
-    set target $net
-    foreach candidate [lrange $candidates 1 end] {
-      lassign $candidate candidate_net distance
-      if {$distance <= $limit} {
-        set target $candidate_net
+    set functional [$inst findITerm A0]
+    incr moved [shorten_clock_input $functional $slack]
+    if {[$functional getNet] eq "NULL"} continue
+    foreach clock [get_property [sta_pin $functional] clocks] {
+      if {[get_name $clock] in $test_clocks} {
+        incr moved [shorten_clock_input [$inst findITerm A1] $test_slack]
+        break
       }
     }
-    if {$target eq $net} continue
-    utl::report "Clock multiplexer [$inst getName]: A0 moved from [$net getName] to [$target getName]"
-    $input disconnect
-    $input connect $target
-    remove_dead_branch $net
-    incr moved
   }
   return $moved
 }

@@ -12,8 +12,8 @@ read_sdc $::env(PROJECT_ROOT)/constraints/asrc_chip.sdc
 # ------------------------------------------------------------------------------
 
 source $::env(PROJECT_ROOT)/flow/clock_sinks.tcl
-set mux_count [shorten_mux_inputs 100]
-utl::report "Clock multiplexers: $mux_count functional inputs moved up their branch"
+set mux_count [shorten_mux_inputs 100 {tdm_bclk spi_sclk} 600]
+utl::report "Clock multiplexers: $mux_count inputs moved up their branch"
 
 estimate_parasitics -placement
 set split_count [split_clock_fanout 8 clock_split]
@@ -32,6 +32,29 @@ utl::report "Clock sinks: $sink_count register pins over 0.12 ns got a buffer"
 # ------------------------------------------------------------------------------
 
 repair_timing_helper
+
+# The setup repair strings buffers in series on a side branch while it
+# repairs the branch beside it. In a trial it left 28 buf_1 cells between
+# the TDM frame start and the bit counter, 3.3 ns at the slow corner, and
+# that path then missed setup by 0.84 ns. Each such buffer whose input is
+# the only load of another one is removed, and the repair runs again.
+set series {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {(^|/)rebuffer\d+$} [$inst getName]]} continue
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [set net [$input getNet]] eq "NULL"} continue
+  if {[llength [$net getITerms]] != 2} continue
+  set driver [output_iterm $net]
+  if {$driver ne "" && [regexp {(^|/)rebuffer\d+$} [[$driver getInst] getName]]} {
+    lappend series [$inst getName]
+  }
+}
+utl::report "Setup repair: [llength $series] buffers in series removed"
+if {[llength $series] > 0} {
+  remove_buffers {*}$series
+  repair_timing_helper
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
