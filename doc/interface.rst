@@ -78,7 +78,8 @@ When BCLK stops, in tracking and in fixed-ratio mode, ``lock`` falls 2,047
 MCLK cycles after the last frame event, IRQ_FLAGS.lock_lost is set, ``mute``
 rises and no requests are raised, so FRAMES, LAST_POSITION and WINDOW_ERRORS
 stay as they are. When BCLK returns, the tracker reacquires and sets
-``lock`` again.
+``lock`` again. A frame event that reaches the tracker in the cycle in which
+this timeout expires is dropped, and the tracker reacquires from the next one.
 
 3 SPI
 =====
@@ -207,7 +208,9 @@ Address  Name           Access  Reset       Function
 0x0B     UNDERRUNS      RO      0x00000000  underruns counted by the MCLK side
 0x0C     WINDOW_ERRORS  RO      0x00000000  requests outside the history window
 0x0D     LATENCY_MAX    RW      0x00000000  [15:0] worst frame latency in core cycles, cleared by any write
-0x0E     LAST_POSITION  RO      0x00000000  [25:0] position {i, p, f} of the newest request
+0x0E     LAST_POSITION  RO      0x00000000  [25:0] position {i, p, f} of the newest request taken by the
+                                            core, zero results and window errors included. Requests that
+                                            arrive during ``core_srst`` leave it unchanged.
 0x10     MBIST_CTRL     WO                  memory test start, reads 0
 0x11     MBIST_STATUS   RO      0x00000000  memory test result
 =======  =============  ======  ==========  ===============================================================

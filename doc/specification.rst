@@ -165,7 +165,8 @@ Input level  SQNR
 
 An element period is four MCLK cycles. Noise shaper c updates at the end of
 cycle c of the period, so each quantizer-to-feedback loop closes in one MCLK
-cycle without a multicycle path. The DWA of each channel sets elements p,
+cycle without a multicycle path. Noise shaper c also takes ``mute`` as it
+stands in cycle c. The DWA of each channel sets elements p,
 p + 1 up to p + L - 1 (mod 8) to 1 and then moves its pointer to
 p = (p + L) mod 8. All 32 element output registers load together at the end
 of cycle 0 of the period and hold until the end of cycle 0 of the next.
@@ -175,9 +176,10 @@ starts with level 4 on every channel. A CIC output of period q sets the
 element word of period q + 3.
 
 The chip mutes while the MCLK domain is in reset, while ``mute_force`` is
-set, while the tracker is not locked, and for the frame of a window error.
-The noise-shaper inputs are then forced to zero, and the outputs idle around
-level 4. The bit-exact numerics are those of the reference model.
+set, while the tracker is not locked, and for the frame period that follows
+the tick at which a window-error result is taken. The noise-shaper inputs are
+then forced to zero, and the outputs idle around level 4. The bit-exact
+numerics are those of the reference model.
 
 2 Clocks and modes
 ==================
@@ -393,8 +395,9 @@ of ``request_toggle`` after the flip that raised the request. The core writes
 the slot and then sets ``result_toggle`` to s. At the next tick the MCLK
 side takes the result when the synchronized ``result_toggle`` has changed
 since the request and equals s, and otherwise counts an underrun and repeats
-the previous samples. The MCLK side reads slot s during the next request
-period while the core writes the other slot.
+the previous samples. At a tick with no request outstanding, the MCLK side
+takes zero samples and counts no underrun. The MCLK side reads slot s during
+the next request period while the core writes the other slot.
 
 5 Memories
 ==========
@@ -532,7 +535,10 @@ threshold     32     lock threshold in units of 2^-10 sample (1/32 sample)
 threshold. Lock is lost when abs(e) exceeds eight times the threshold, when
 no frame event comes for 2,047 MCLK cycles (a stopped BCLK), or when a
 window error arrives.
-The tracker then stops raising requests and reacquires. It counts MCLK
+The tracker then stops raising requests and reacquires. It still raises the
+request of the tick that takes a window-error result, with the position from
+before the reacquisition, and that request can end in a second window error,
+which is counted and muted like the first. It counts MCLK
 cycles and frames from one event to the first event at least 32,768 cycles
 later, presets the rate to floor(frames x 2\ :sup:`30` / cycles), and at the
 next event sets the position to (index - 64) << 30 and runs the loop again.
@@ -554,11 +560,17 @@ event after ``mclk_srst`` ends, the position is set to (index - 64) << 30
 and ``lock`` is set. The position then advances by RATIO at every tick, so
 request n holds bits 31:6 of ((index - 64) << 24) + n x RATIO (mod 2\
 :sup:`32`). A window error realigns the position in the same way at the next
-event. No frame event for 2,047 MCLK cycles also drops ``lock`` and stops the
-requests until the next event realigns the position. Without this timeout
-the position would run on over a stopped BCLK while ``rs_en`` = 0 or
-``core_srst`` = 1, when no window error can stop it, and after about 400
-requests at RATIO 0.5 it would wrap back into the window over old history.
+event. If that event comes no later than the tick that takes the result of
+the request still raised at the window error, a second window error in that
+result drops ``lock`` again after as little as one MCLK cycle high, and the
+next event realigns. No frame event for 2,047 MCLK cycles also drops ``lock``
+and stops the requests until the next event realigns the position. In both
+modes a frame event that reaches the tracker in the cycle in which the
+timeout expires is dropped, and the next event realigns the position, or in
+tracking mode starts the measurement. Without this timeout the position
+would run on over a stopped BCLK while ``rs_en`` = 0 or ``core_srst`` = 1,
+when no window error can stop it, and after about 400 requests at RATIO 0.5
+it would wrap back into the window over old history.
 RATIO, LOOP and ``fixed_ratio`` are changed only while ``mclk_srst`` = 1.
 
 7 Frame latency and throughput
