@@ -118,6 +118,20 @@ proc report_stage {stage} {
   }
   report_checks -path_delay max -scenes slow -format end -group_path_count 5 > $work/${stage}_setup.rpt
   report_checks -path_delay min -scenes fast -format end -group_path_count 5 > $work/${stage}_hold.rpt
+
+  # Data inputs with a narrow window, traced through both clocks
+  set file $work/${stage}_inputs.rpt
+  close [open $file w]
+  foreach corner {slow fast} {
+    foreach path_delay {max min} {
+      set channel [open $file a]
+      puts $channel "=== $corner $path_delay"
+      close $channel
+      report_checks -from [get_ports {tdm_fsync tdm_sdata spi_mosi}] -path_delay $path_delay \
+        -scenes $corner -group_path_count 3 -format full_clock_expanded -fields {slew cap} \
+        -digits 3 >> $file
+    }
+  }
 }
 
 # Extraction rewrites every wire in the order that it walks it, and the
@@ -620,6 +634,26 @@ proc lead_clock {clock_name lead_target insertion_limit} {
 }
 
 lead_clock core_clk 0.90 2.70
+
+# ------------------------------------------------------------------------------
+# TDM input window
+# ------------------------------------------------------------------------------
+
+# The TDM inputs settle 4.345 ns before the rising edge that samples them,
+# and tdm_fsync reaches the frame index increment and about 110 register
+# enables through up to 17 gates. In run R14 the round left that path at
+# -0.021 ns at the slow corner. The functional input of the tdm_bclk
+# multiplexer is therefore delayed by 0.25 ns, which moves every TDM
+# register later. Only the input ports gain or lose by it: every crossing is
+# bounded without clock latency, hold at the TDM inputs had 1.5 ns to spare
+# in R14, and the capture clock enters the multiplexer at its test input.
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*"] {
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == A0"]
+  if {"tdm_bclk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    puts "eco tdm_bclk input delay [delay_clock_pin $pin tdm_bclk 0.25] buffers"
+  }
+}
+
 balance_clock scan_clk 0.9 mean A1
 estimate_changed
 report_stage design
