@@ -58,8 +58,10 @@ register within 20 ns.
 The TDM input carries four channels at a sample rate fs from 32 to 192 kHz,
 with BCLK = 128 fs (4.096 to 24.576 MHz). The source drives ``tdm_fsync`` and
 ``tdm_sdata`` on the falling edge of BCLK, and the chip samples them on the
-rising edge. The pin budget is an input delay of at most 16 ns and at least
-2 ns against ``tdm_bclk``.
+rising edge. The pins settle at most 16 ns after the falling edge, which at
+24.576 MHz is 36.345 ns after the previous rising edge and 4.345 ns before
+the rising edge that samples them. They change no earlier than 2 ns after
+the sampling rising edge.
 
 A frame is 128 bits in four slots of 32 bits. The first rising edge at which
 ``tdm_fsync`` is sampled high after it was sampled low marks bit 0 of the
@@ -138,9 +140,13 @@ data, so a COEF_DATA read advances COEF_ADDR once for every requested group.
 
 ``spi_csn`` must fall at least 50 ns before the first rising SCLK edge, rise
 at least 50 ns after the last rising edge, and stay high for at least
-100 ns. SCLK stays low while ``spi_csn`` is high. The pin budgets are 45 ns
-of input delay on ``spi_mosi`` and 50 ns of output delay on ``spi_miso``,
-both against ``spi_sclk``.
+100 ns. SCLK stays low while ``spi_csn`` is high. The master changes
+``spi_mosi`` on the falling edge of SCLK, and the pin settles at most 45 ns
+after that edge, which at 10 MHz is 95 ns after the previous rising edge and
+5 ns before the rising edge that samples it. It changes no earlier than the
+sampling rising edge itself. ``spi_miso`` changes after a rising SCLK edge
+and is valid at least 50 ns before the next rising edge, at which the master
+samples it.
 
 A transaction that ``rst_n`` interrupts is ignored from the fall of ``rst_n``
 to the next rise of ``spi_csn``, however its bits continue, and MISO stays 0

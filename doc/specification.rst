@@ -479,6 +479,10 @@ History word j of ``u_hist<c>`` holds the sample of channel c from the frame
 with index j in bits 23:0. Bits 31:24 are written as zero. Lane c reads port
 B at (i - k) mod 256 for tap k. With eight lanes, port A reads the second
 tap, and ``hist_writer`` writes only in the idle part of the frame.
+A write that waits for a memory test or for the idle part of the frame is
+issued with the samples and index of the newest frame that arrived, and a
+frame that arrives in the cycle in which it is issued is taken one cycle
+later and written next.
 
 ``frame_ctrl`` checks each request before it reads the history. The lag
 (last written index - i) mod 256 must lie between 8 and 120. The 128 taps
@@ -710,7 +714,10 @@ total                  32,100  49,163  7,320  843,142
 =====================  ======  ======  =====  ==========
 
 The corrected size of the core logic is 48,765 cells with four lanes, as
-sign-off counts them in the flow's netlist, which is 1.5 times the plan. The
+sign-off counts them in the flow's netlist of the RTL at freeze, which is
+1.5 times the plan. With the later ``hist_writer`` change the flow's netlist
+holds 48,966 such cells (run R15). The table and the figures below are
+those of the RTL at freeze. The
 flow's flattened netlist holds 48,756 cells of the kind counted above, with
 837,742 um2, and sign-off also counts its nine bidirectional and tristate
 pads. The table's total is 407 cells (0.8%) higher because no logic is
@@ -832,7 +839,20 @@ core_clk registers through the test multiplexers, and hold repair then
 stretched the configuration crossings past their bound (run P5,
 ``runs/p4_unit_placement.rst``). It is not used.
 
-Three steps follow the tree builder (``flow/clock_sinks.tcl``). Every clock
+The multiplexer inputs are moved first. The functional input of each clock
+multiplexer is taken from the earliest buffer on its branch that lies no
+more than 100 um farther from it than its own driver. The tree builder
+hangs the test inputs on leaves of the core_clk SRAM tree. The test inputs
+of the tdm_bclk and spi_sclk multiplexers are taken from the first buffer
+after the core_clk pad, within 600 um, so that in test mode the registers
+that sample the TDM and SPI data inputs are clocked no later than through
+their own pads. Through a leaf they were clocked 3.51 ns after the core_clk
+edge against 2.79 ns for tdm_bclk, at the slow corner, and the tester's
+1 ns input hold then needed delay cells on the paths whose functional setup
+window is 4.345 ns (section 9.1). From the first buffer they are clocked
+2.80 ns after the edge (trial T1, ``runs/r15_signoff.rst``).
+
+Three steps follow (``flow/clock_sinks.tcl``). Every clock
 net with more than eight loads is split into groups of at most eight by
 location, each behind a buffer at its centre, so the kit's fanout limit of 8
 holds on every clock net. Every clock pin of a multiplexer, clock gate,
@@ -934,18 +954,34 @@ mclk
   registers need hold delay.
 
 tdm_bclk
-  The TDM inputs change 2 ns after the edge at the earliest and reach the
-  first register 0.52 ns later at the slow corner, where its hold time is
-  -0.24 ns. Hold is met without delay cells while the insertion stays below
-  2.71 ns, and the budget keeps 0.1 ns of that. Insertion only adds to the
-  setup slack of the 16 ns input budget.
+  The TDM inputs settle at most 16 ns after the falling edge of BCLK, which
+  at 24.576 MHz is 4.345 ns before the rising edge that samples them. The
+  1.221 ns uncertainty and the 0.35 ns setup time of the scan register
+  leave 2.77 ns plus the register's insertion delay for the input pad
+  (0.91 ns at the slow corner) and the frame-start logic, which reaches the
+  frame index increment and about 110 register enables through up to 17
+  gates. Insertion therefore adds to the setup slack one for one, and the
+  repair round delays the whole tree by 0.25 ns at its multiplexer's
+  functional input. The inputs change no earlier than 2 ns after the
+  sampling edge, so their functional hold had over 1.5 ns to spare before
+  that delay (run R14). In test mode the tester changes them 1 ns after the
+  core_clk edge, and the capture clock reaches the TDM registers through
+  the multiplexer's test input, which the round's delay does not reach,
+  0.6 ns before tdm_bclk did in R14. The insertion budget of 2.6 ns keeps the part of the tree
+  below the multiplexer, which both clocks pass, inside the shift-mode
+  window.
 
 spi_sclk
-  The SPI inputs have no minimum delay, so ``spi_mosi`` needs hold delay
-  in any case, about one nanosecond for each nanosecond of insertion. The
-  45 ns input and 50 ns output budgets leave over 40 ns at 100 ns. A budget
-  of 2.5 ns keeps that delay to about two delay cells and the tree inside
-  the shift-mode window.
+  ``spi_mosi`` settles at most 45 ns after the falling edge of SCLK, 5 ns
+  before the rising edge that samples it at 10 MHz, and may change at that
+  rising edge. The 3.0 ns uncertainty and the 0.36 ns setup time leave
+  1.64 ns plus the insertion delay at the slow corner for the pad (0.82 ns)
+  and the hold delay, while at the fast corner hold needs a data delay of
+  about the insertion delay. The pad alone takes 0.05 ns at the fast
+  corner and 0.82 ns at the slow one, so this is the narrowest window of
+  the chip's ports. In run R15 it was met by +0.069 ns of setup at the slow
+  corner and +0.025 ns of hold at the fast corner, with the tree at
+  1.585 ns. A budget of 2.5 ns keeps the tree inside the shift-mode window.
 
 The budgets are listed below. The skew of the two slower interfaces is held
 near the fastest clock to output at the slow corner, so that their shift

@@ -46,6 +46,12 @@ R11   50f3934  4         sign-off     +0.47      0         +0.065    0      0   
 E5    (tree)   4         ECO round    +0.58      0         +0.056    n/r    0         n/r           48,765
 E6    c221393  4         ECO round    +0.57      0         +0.051    n/r    0         n/r           48,765
 R12   c221393  4         sign-off     +0.57      0         +0.051    0      0         1,029,977     48,765
+R13   (tree)   4         sign-off     -0.19      -0.56     -0.009    0      0         1,027,776     48,966
+T1    (tree)   4         clock tree   -0.84      n/r       +0.04     n/r    n/r       n/r           48,966
+T2    0e020b7  4         clock tree   -0.01      n/r       -0.15     n/r    n/r       n/r           48,966
+R14   0e020b7  4         sign-off     -0.021     -0.02     +0.024    0      0         n/r           48,966
+E7    9ac28a7  4         ECO round    +0.068     0         +0.025    n/r    0         n/r           48,966
+R15   9ac28a7  4         sign-off     +0.069     0         +0.025    0      0         1,031,886     48,966
 ====  =======  ========  ===========  =========  ========  ========  =====  ========  ============  ======
 
 n/r: not reached by that run. P1 ran on a working tree between commits
@@ -111,6 +117,20 @@ commit c221393 and E6 with that commit's round. Their figures are the
 round's own after routing. R12 is ``make signoff`` from a clone of
 c221393 into an empty build folder, at one commit from clone to verdict
 (``runs/r12_signoff.rst``).
+
+R13 to R15 time the TDM inputs and ``spi_mosi`` from the falling-edge
+launch (``runs/r15_signoff.rst``). R13 is ``make signoff`` of the flow of
+b340366 with the new SDC and the ``hist_writer`` change, whose files equal
+those of commit f6c28c2. T1 and T2 ran the tree stage alone on R13's placed
+database, T1 from the working tree before commit 0e020b7 and T2 with that
+commit's tree stage; their figures are the tree stage's own, with placement
+estimates. R14 is ``make signoff`` from a clone of 0e020b7 into an empty
+build folder, stopped after its timing checks had failed on setup, so that
+it has no area figure. E7 ran the repair round of commit 9ac28a7 alone on
+R14's routed database, and its figures are the round's own after routing.
+R15 is ``make signoff`` from a clone of 9ac28a7 whose flow stages up to
+routing were copied from R14, since no input of those stages differs
+between the two commits.
 
 The RTL is frozen at commit ad1a7b2, the RTL of runs R1 and R2. A later
 RTL change needs a reason from a report, a review finding or a failing

@@ -560,6 +560,19 @@ module tb_resampler;
     end
   endtask
 
+  // Frame N written after the wait, then words N-1 and N of every macro
+  task automatic written_pair(input logic [7:0] index, input string after);
+    bit done;
+    written(index + 8'd1, 10, done);
+    if (!done) begin
+      errors++;
+      $display("ERROR: frame %0d not written after %s", index + 8'd1, after);
+    end
+    wait_cycles(20);
+    compare(index);
+    compare(index + 8'd1);
+  endtask
+
   // Called at the falling edge of the cycle in which the waiting write is
   // issued. A frame that is not pending there would let the test pass on a
   // design that still takes it at the issue edge.
@@ -576,7 +589,6 @@ module tb_resampler;
   // falls before the next one, so the write is issued in that cycle.
   task automatic resumed();
     logic [7:0] index;
-    bit         done;
 
     index = last_written_index + 8'd1;
     @(negedge clk);
@@ -591,13 +603,7 @@ module tb_resampler;
     memory_test = 1'b0;
     meeting(index + 8'd1);
 
-    written(index + 8'd1, 10, done);
-    if (!done) begin
-      errors++;
-      $display("ERROR: frame %0d not written after the memory test", index + 8'd1);
-    end
-    compare(index);
-    compare(index + 8'd1);
+    written_pair(index, "the memory test");
   endtask
 
   // With eight lanes frame N-1 arrives during a frame computation, and frame
@@ -608,7 +614,6 @@ module tb_resampler;
     logic [26:0] word;
     int          length;
     int          cycles;
-    bit          done;
 
     index            = last_written_index + 8'd1;
     word             = {1'b0, last_written_index - 8'd16, 18'd0};
@@ -653,14 +658,7 @@ module tb_resampler;
     @(negedge clk);
     meeting(index + 8'd1);
 
-    written(index + 8'd1, 10, done);
-    if (!done) begin
-      errors++;
-      $display("ERROR: frame %0d not written after the history was free", index + 8'd1);
-    end
-    wait_cycles(20);
-    compare(index);
-    compare(index + 8'd1);
+    written_pair(index, "the history was free");
   endtask
 
   initial begin
