@@ -20,19 +20,19 @@ ran the repair round, the GDS with seal ring and fill and every check in the
 func, shift and mbist modes at the slow, typical and fast corners. R15 times
 the TDM inputs and `spi_mosi` from the falling edge that launches them, and
 its RTL takes a TDM frame one cycle later where a waiting history write is
-issued. Its verdict was SIGNOFF FAIL on `record` alone: 26 checks passed, among them DRC, LVS, IR
-drop, equivalence, gate-level simulation with the memory test, crossings,
-clocks, slack in every mode and corner, and the goals; routing and
-electrical stayed open on their listed rows; and `record` failed because
-R15 moved the setup slack (0.474 to 0.069 ns) and the count of excepted
-endpoints (18,357 to 18,367) away from R11's figures in `runs/signoff.csv`.
-Those figures were then renewed from R15 with `signoff run --record` of the
-parasitics, slack and exceptions checks, and `record` passed against the
-renewed file in a run of those checks. Of the project checks, six passed
-and `make clock-trees` missed the core_clk skew budget (0.398 ns against
-0.35 ns), which was then listed in `signoff/pending`; `make signoff` ended
-with an error for that miss. The table compares the targets with what
-R15 measured, bench figures included.
+issued. Its verdict was SIGNOFF FAIL on `record` alone: 26 checks passed,
+among them DRC, LVS, IR drop, equivalence, gate-level simulation with the
+memory test, crossings, clocks, slack in every mode and corner, and the
+goals; routing and electrical stayed open on their listed rows; and `record`
+failed because R15 moved the setup slack (0.474 to 0.069 ns) and the count
+of excepted endpoints (18,357 to 18,367) away from R11's figures in
+`runs/signoff.csv`. Those figures were then renewed from R15 with `signoff
+run --record` of the parasitics, slack and exceptions checks, and `record`
+passed against the renewed file in a run of those checks. Of the project
+checks, six passed and `make clock-trees` missed the core_clk skew budget
+(0.398 ns against 0.35 ns), which was then listed in `signoff/pending`;
+`make signoff` ended with an error for that miss. The table compares the
+targets with what R15 measured, bench figures included.
 
 | target | specification | measured | where | state |
 |---|---|---|---|---|
