@@ -850,7 +850,7 @@ their own pads. Through a leaf they were clocked 3.51 ns after the core_clk
 edge against 2.79 ns for tdm_bclk, at the slow corner, and the tester's
 1 ns input hold then needed delay cells on the paths whose functional setup
 window is 4.345 ns (section 9.1). From the first buffer they are clocked
-2.80 ns after the edge (trial T1, ``runs/r15_signoff.rst``).
+about 2.8 ns after the edge (trial T1, ``runs/r15_signoff.rst``).
 
 Three steps follow (``flow/clock_sinks.tcl``). Every clock
 net with more than eight loads is split into groups of at most eight by

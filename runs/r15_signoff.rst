@@ -53,9 +53,10 @@ R13 went on to sign-off, which failed on setup (-0.188 ns, ``tdm_fsync`` to
 
 - The test inputs of the tdm_bclk and spi_sclk multiplexers are taken from
   the first buffer after the core_clk pad, within 600 um
-  (``flow/clock_sinks.tcl``). T1: the capture clock reached the bit counter
-  at 2.80 ns instead of 3.51 ns, and the delay cell on ``tdm_sdata`` was no
-  longer added.
+  (``flow/clock_sinks.tcl``). T1: the capture clock reached the TDM bit
+  counter at 2.80 ns, where R13's tree stage had 3.39 to 3.51 ns at the TDM
+  registers. In T2, with both fixes, the tree stage added no delay cell on
+  ``tdm_sdata``.
 - After the repair at the tree stage, every ``rebuffer`` whose input is the
   only load of another ``rebuffer`` is removed and the repair runs again
   (``flow/post_cts.tcl``). T2 removed 50 and ended the tree stage at
@@ -97,7 +98,7 @@ round's 0.15 ns margin. On the routed wires they were not needed. The lead step
 puts a buffer on the core_clk pad's net, which the round then estimates
 instead of reading its extraction, at 0.334 pF against 0.203 pF, so
 ``clkbuf_0_core_clk_in`` reads 0.726 ns against 0.384 ns and the capture
-clock reaches the TDM registers 0.44 ns later than it does once routed. The
+clock reaches the TDM registers about 0.42 ns later than it does once routed. The
 worst capture-view hold at the TDM inputs fell from +0.509 ns before the
 round's clock steps to +0.048 ns after them at the slow corner, on the
 round's own figures:
@@ -110,7 +111,7 @@ round's own figures:
            clkbuf_0_core_clk_in/X                      0.726    1.409
 
 In R15 the seven cells in the fan-out of ``tdm_fsync`` sit at the inputs of
-the bit counter (``u_tdm.bit_q``) and of ``u_tdm.fsync_q``, and the one on
+the bit counter (``u_tdm.bit_q``), and the one on
 ``tdm_sdata`` (``hold8552``) before the slot registers. On R15's routed
 wires (the round's last extraction) every path through them keeps at least
 1.33 ns of setup at the slow corner, at least 1.16 ns of hold at slow and

@@ -125,7 +125,7 @@ targets with what R15 measured, bench figures included.
   with its 0.15 ns margin. They are needed only on the round's estimates:
   once the lead step's buffer joins the core_clk pad net, the round
   estimates that net at 0.334 pF against 0.203 pF extracted, and the
-  capture clock reads 0.44 ns late. On the routed wires of R15 every path
+  capture clock reads about 0.42 ns late. On the routed wires of R15 every path
   through them keeps at least 1.16 ns of hold at slow and 0.57 ns at fast,
   and at least 1.33 ns of setup, and none of them lies on the paths that
   set the TDM setup slack. They stay in the layout.
