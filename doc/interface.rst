@@ -382,7 +382,9 @@ No.  Meeting point                               Outcome                        
 23   CTRL write that releases the core during a  the march runs on and passes. The resampler reads undefined  +test=concurrent
      march                                       data until it ends.
 24   TDM frame while a march runs                the newest one is written in the cycle after the march       ``tb_resampler``,
-                                                 ends                                                         ``tb_core_meetings``
+                                                 ends, with eight lanes in the first cycle after it in which  ``tb_core_meetings``
+                                                 the history is idle. A frame that arrives while that write
+                                                 waits is written after it.
 25   port B read and port A write on one         cannot occur, the window check keeps them at least seven     ``tb_core_meetings``,
      history address                             addresses apart. A TDM frame in any cycle of a frame at lag  ``tb_resampler``
                                                  8 or 119 leaves its result unchanged.

@@ -479,10 +479,11 @@ History word j of ``u_hist<c>`` holds the sample of channel c from the frame
 with index j in bits 23:0. Bits 31:24 are written as zero. Lane c reads port
 B at (i - k) mod 256 for tap k. With eight lanes, port A reads the second
 tap, and ``hist_writer`` writes only in the idle part of the frame.
-A write that waits for a memory test or for the idle part of the frame is
-issued with the samples and index of the newest frame that arrived, and a
-frame that arrives in the cycle in which it is issued is taken one cycle
-later and written next.
+While a memory test runs, each frame that arrives replaces the one held for
+writing, and the newest is written in the cycle after the march ends, with
+eight lanes in the first cycle after it in which the history is idle.
+Outside a march a waiting write keeps the index and samples of its own
+frame, and a frame that arrives while it waits is written after it.
 
 ``frame_ctrl`` checks each request before it reads the history. The lag
 (last written index - i) mod 256 must lie between 8 and 120. The 128 taps

@@ -48,11 +48,12 @@ module hist_writer #(
 
   assign frame_pending = frame_sync != frame_reference_q;
 
-  // A write that waited for a march or a busy history is issued with the
-  // held index and reaches the macro one cycle later with the held data. A
-  // frame that arrives in the issue cycle is taken one cycle later, so that
-  // the data still belongs to the index.
-  assign frame_take = frame_pending && !(write_issue && !read_issue);
+  // Outside a march a pending write keeps its frame until it is issued,
+  // because a frame taken while the write waits for a busy history would
+  // replace an index and samples that were never written. The macro takes
+  // the data at the edge that loads the next frame, so it still gets the
+  // held samples. During a march the newest frame replaces the held one.
+  assign frame_take = frame_pending && (memory_test_active || !write_pending_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -661,6 +661,56 @@ module tb_resampler;
     written_pair(index, "the history was free");
   endtask
 
+  // With eight lanes frame N-1 arrives during the memory test, which ends
+  // inside a frame computation, and frame N arrives while the write of
+  // frame N-1 still waits for the history.
+  task automatic stalled();
+    logic [7:0]  index;
+    logic [26:0] word;
+    int          cycles;
+
+    index            = last_written_index + 8'd1;
+    word             = {1'b0, last_written_index - 8'd16, 18'd0};
+    resampler_enable = 1'b1;
+
+    @(negedge clk);
+    memory_test = 1'b1;
+    wait_cycles(2);
+    raise_frame(index, marked(index));
+    wait_cycles(8);
+
+    raise_request(word);
+    cycles = 0;
+    do begin
+      @(negedge clk);
+      cycles++;
+    end while (!history_busy && cycles < TIMEOUT);
+    wait_cycles(10);
+    @(negedge clk);
+    memory_test = 1'b0;
+    @(negedge clk);
+    if (!history_busy || !u_hist_writer.write_pending_q) begin
+      errors++;
+      $display("ERROR: frame %0d write did not wait for the history after the memory test", index);
+    end
+
+    wait_cycles(18);
+    raise_frame(index + 8'd1, marked(index + 8'd1));
+    wait_cycles(4);
+    #(1.0);
+    if (!history_busy || u_hist_writer.frame_sync !== frame_toggle) begin
+      errors++;
+      $display("ERROR: frame %0d did not arrive while the history was busy", index + 8'd1);
+    end
+    cycles = 0;
+    while (history_busy && cycles < TIMEOUT) begin
+      @(negedge clk);
+      cycles++;
+    end
+
+    written_pair(index, "the memory test and the frame computation");
+  endtask
+
   initial begin
     string       vector_file;
     string       image_file;
@@ -770,6 +820,7 @@ module tb_resampler;
     resumed();
     if (LANES == 8) begin
       freed();
+      stalled();
     end
     errors += port_conflicts + test_accesses + toggle_short;
 
