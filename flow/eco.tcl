@@ -816,6 +816,35 @@ proc worst_hold {} {
   return [tcl::mathfunc::min {*}[lmap corner {slow typ fast} {sta::worst_slack -min -scene $corner}]]
 }
 
+# The balance judges each clock net that it splits by its estimate, which
+# runs slower than the extracted wire. In run R15 the estimate of the
+# branch above the u_coef2 capture flops was 0.2 ns slower than the wire
+# that was routed, so those flops came out 0.1 ns before the balance's
+# target and the core_clk register skew ended at 0.398 ns against 0.35 ns.
+# The balance is therefore repeated in these rounds on the extracted wires,
+# wherever a clock's register spread is over its window. The windows hold
+# the late derate, so 0.30 ns is 0.286 ns of the specification's 0.35 ns
+# for core_clk and 0.35 ns is 0.333 ns of its 0.40 ns for mclk.
+set trim_windows {core_clk 0.30 mclk 0.35}
+
+proc register_spread {clock_name} {
+  set times [dict values [dict get [clock_subtrees $clock_name] arrival]]
+  return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
+proc wide_clocks {} {
+  global trim_windows
+  set clocks {}
+  dict for {clock_name window} $trim_windows {
+    set spread [register_spread $clock_name]
+    puts [format "eco register spread %-8s %.3f ns, window %.3f ns" $clock_name $spread $window]
+    if {$spread > $window} {
+      lappend clocks $clock_name
+    }
+  }
+  return $clocks
+}
+
 set last_rounds 0
 while {$last_rounds < 2} {
   set pins {}
@@ -825,7 +854,8 @@ while {$last_rounds < 2} {
     }
   }
   set hold [worst_hold]
-  if {[llength $pins] == 0 && $hold >= 0.03} break
+  set wide [wide_clocks]
+  if {[llength $pins] == 0 && $hold >= 0.03 && [llength $wide] == 0} break
   incr last_rounds
 
   remove_fillers
@@ -833,6 +863,20 @@ while {$last_rounds < 2} {
   set pins_routed [net_pins]
   global_route -start_incremental
   puts "eco last repair $last_rounds: driver buffers [buffer_drivers $pins]"
+  set setup [sta::worst_slack -max -scene slow]
+  foreach clock_name $wide {
+    balance_clock $clock_name [dict get $trim_windows $clock_name]
+  }
+
+  # A delayed register launches later, so setup is repaired where the
+  # balance took it below the round's margin
+  set balanced_setup [sta::worst_slack -max -scene slow]
+  if {$balanced_setup < 0.05 && $balanced_setup < $setup} {
+    repair_timing -setup -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -verbose
+    puts [format "eco last repair %d: setup %.3f ns after the balance, repaired to %.3f ns" \
+      $last_rounds $balanced_setup [sta::worst_slack -max -scene slow]]
+  }
+  set hold [worst_hold]
   if {$hold < 0.03} {
     repair_timing -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
     puts [format "eco last repair %d: hold %.3f ns, repaired to %.3f ns on the extracted wires" \
