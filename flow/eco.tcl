@@ -641,16 +641,32 @@ lead_clock core_clk 0.90 2.70
 
 # The TDM inputs settle 4.345 ns before the rising edge that samples them,
 # and tdm_fsync reaches the frame index increment and about 110 register
-# enables through up to 17 gates. In run R14 the round left that path at
-# -0.021 ns at the slow corner. The functional input of the tdm_bclk
-# multiplexer is therefore delayed by 0.25 ns, which moves every TDM
-# register later. Only the input ports gain or lose by it: every crossing is
-# bounded without clock latency, hold at the TDM inputs had 1.5 ns to spare
-# in R14, and the capture clock enters the multiplexer at its test input.
+# enables through up to 17 gates. The functional input of the tdm_bclk
+# multiplexer is therefore delayed, which moves every TDM register later.
+# Only the input ports gain or lose by it: every crossing is bounded without
+# clock latency, the functional hold at the TDM inputs keeps over 1 ns, and
+# the capture clock enters the multiplexer at its test input. The delay is
+# at least 0.25 ns, and as much more as lifts the worst TDM input path to
+# 0.15 ns at the slow corner, up to where the latest tdm_bclk register
+# would pass 2.55 ns on this estimate. In run R15 the final database read
+# that register 0.06 ns earlier than the round did, against the insertion
+# budget of 2.6 ns. In run R16 the fixed 0.25 ns left the TDM input path at
+# -0.004 ns after routing.
+proc input_setup_slack {ports} {
+  set paths [find_timing_paths -from [get_ports $ports] -path_delay max -scenes slow \
+    -group_path_count 1]
+  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+}
+
+set tdm_slack [input_setup_slack {tdm_fsync tdm_sdata}]
+set tdm_latest [dict get [clock_subtrees tdm_bclk] latest]
+set tdm_room [expr {2.55 * 1.05 - $tdm_latest}]
+set tdm_delay [expr {min(max(0.25, 0.15 - $tdm_slack), $tdm_room)}]
 foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*"] {
   set pin [get_pins -of_objects $cell -filter "lib_pin_name == A0"]
-  if {"tdm_bclk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-    puts "eco tdm_bclk input delay [delay_clock_pin $pin tdm_bclk 0.25] buffers"
+  if {$tdm_delay > 0.0 && "tdm_bclk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    puts [format "eco tdm_bclk input slack %.3f ns, latest %.3f ns, delay %.3f ns with %d buffers" \
+      $tdm_slack $tdm_latest $tdm_delay [delay_clock_pin $pin tdm_bclk $tdm_delay]]
   }
 }
 
@@ -806,12 +822,13 @@ report_stage after
 # 0.30 pF of its driver, with 2.55 ns of slew at its loads. Each net still
 # over a limit at any corner gets a buffer at its driver on the extracted
 # wires, the nets at the new buffers are routed again, and the database is
-# written again, for at most two rounds.
+# written again, for at most three rounds.
 #
 # Hold is repaired in the same rounds where it is below 0.03 ns at any
-# corner. In trial X2 the hold margin of 0.15 ns before routing fell to
-# 0.003 ns at the fast corner after it, on scan paths into an SRAM collar
-# whose clock leaves the routing had moved.
+# corner, and setup where it is below 0.02 ns at the slow corner. In trial
+# X2 the hold margin of 0.15 ns before routing fell to 0.003 ns at the fast
+# corner after it, on scan paths into an SRAM collar whose clock leaves the
+# routing had moved.
 proc worst_hold {} {
   return [tcl::mathfunc::min {*}[lmap corner {slow typ fast} {sta::worst_slack -min -scene $corner}]]
 }
@@ -846,7 +863,7 @@ proc wide_clocks {} {
 }
 
 set last_rounds 0
-while {$last_rounds < 2} {
+while {$last_rounds < 3} {
   set pins {}
   foreach check {max_slew max_capacitance} {
     foreach corner {slow typ fast} {
@@ -854,8 +871,9 @@ while {$last_rounds < 2} {
     }
   }
   set hold [worst_hold]
+  set setup [sta::worst_slack -max -scene slow]
   set wide [wide_clocks]
-  if {[llength $pins] == 0 && $hold >= 0.03 && [llength $wide] == 0} break
+  if {[llength $pins] == 0 && $hold >= 0.03 && $setup >= 0.02 && [llength $wide] == 0} break
   incr last_rounds
 
   remove_fillers
@@ -863,22 +881,24 @@ while {$last_rounds < 2} {
   set pins_routed [net_pins]
   global_route -start_incremental
   puts "eco last repair $last_rounds: driver buffers [buffer_drivers $pins]"
-  set setup [sta::worst_slack -max -scene slow]
   foreach clock_name $wide {
     balance_clock $clock_name [dict get $trim_windows $clock_name]
   }
 
-  # A delayed register launches later, so setup is repaired where the
-  # balance took it below the round's margin
+  # Setup is repaired where routing left a miss, or where the balance took
+  # it below the round's margin, since a delayed register launches later
   set balanced_setup [sta::worst_slack -max -scene slow]
-  if {$balanced_setup < 0.05 && $balanced_setup < $setup} {
+  if {$balanced_setup < 0.02 || ($balanced_setup < 0.05 && $balanced_setup < $setup)} {
     repair_timing -setup -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -verbose
     puts [format "eco last repair %d: setup %.3f ns after the balance, repaired to %.3f ns" \
       $last_rounds $balanced_setup [sta::worst_slack -max -scene slow]]
   }
   set hold [worst_hold]
+  # The spi_mosi window is 1.64 ns wide at the slow corner, so its hold
+  # delay may take setup down to 0.02 ns. With the round's 0.05 ns the
+  # repair left spi_mosi at -0.01 ns of hold at the fast corner in R16.
   if {$hold < 0.03} {
-    repair_timing -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
+    repair_timing -hold -setup_margin 0.02 -hold_margin 0.05 -verbose
     puts [format "eco last repair %d: hold %.3f ns, repaired to %.3f ns on the extracted wires" \
       $last_rounds $hold [worst_hold]]
   }
