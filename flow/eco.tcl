@@ -821,7 +821,8 @@ report_stage after
 # judged it by. In run E3 one halfband net ended at 0.32 pF against the
 # 0.30 pF of its driver, with 2.55 ns of slew at its loads. Each net still
 # over a limit at any corner gets a buffer at its driver on the extracted
-# wires, the nets at the new buffers are routed again, and the database is
+# wires, every clock pin over 150 ps at the slow corner gets a buffer of its
+# own, the nets at the new buffers are routed again, and the database is
 # written again, for at most three rounds.
 #
 # Hold is repaired in the same rounds where it is below 0.03 ns at any
@@ -862,6 +863,44 @@ proc wide_clocks {} {
   return $clocks
 }
 
+# Clock pins whose edge is over the limit on the extracted wires: register
+# and SRAM clock pins, SRAM test clock pins and clock gate inputs, as for
+# the sink buffers above. Buffering a sink reroutes the rest of its leaf
+# net: in run R17 the sink buffers on an SRAM test clock pin and on the
+# SRAM beside it took the leaf nets of three coefficient SRAMs from 0.20 pF
+# to 0.22 pF once routed, and the SRAM clock pins left on them from under
+# 150 ps to 168 to 181 ps at the slow corner.
+proc slow_clock_sinks {slew_limit} {
+  set pins [all_registers -clock_pins]
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    lappend pins {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name =~ *_BIST_CLK"]
+  }
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"] {
+    lappend pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  }
+  set slow {}
+  foreach pin $pins {
+    if {[get_property $pin slew_max_rise] > $slew_limit} {
+      lappend slow $pin
+    }
+  }
+  return $slow
+}
+
+# A buffer of its own beside each listed clock pin, with the old and the new
+# net estimated until they are routed
+proc buffer_slow_sinks {pins} {
+  foreach pin $pins {
+    set old_net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [pin_location $pin] \
+      -buffer_name eco_clock_sink_late -net_name eco_clock_sink_late_net
+    est::estimate_parasitic_net $old_net
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+  }
+  sta::delays_invalid
+  return [llength $pins]
+}
+
 set last_rounds 0
 while {$last_rounds < 3} {
   set pins {}
@@ -873,7 +912,10 @@ while {$last_rounds < 3} {
   set hold [worst_hold]
   set setup [sta::worst_slack -max -scene slow]
   set wide [wide_clocks]
-  if {[llength $pins] == 0 && $hold >= 0.03 && $setup >= 0.02 && [llength $wide] == 0} break
+  set slow_sinks [slow_clock_sinks 0.15]
+  puts "eco clock pins over 150 ps: [llength $slow_sinks]"
+  if {[llength $pins] == 0 && $hold >= 0.03 && $setup >= 0.02 && [llength $wide] == 0
+      && [llength $slow_sinks] == 0} break
   incr last_rounds
 
   remove_fillers
@@ -881,6 +923,7 @@ while {$last_rounds < 3} {
   set pins_routed [net_pins]
   global_route -start_incremental
   puts "eco last repair $last_rounds: driver buffers [buffer_drivers $pins]"
+  puts "eco last repair $last_rounds: clock sink buffers [buffer_slow_sinks $slow_sinks]"
   foreach clock_name $wide {
     balance_clock $clock_name [dict get $trim_windows $clock_name]
   }
