@@ -41,7 +41,12 @@ vectors:
 early: place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-ci: test early check-floorplan
+# The placed floorplan check goes through the pending list, as the project
+# checks of make signoff do: a miss that signoff/pending lists is reported
+# and does not stop the run, an unlisted miss or a listed row that passes
+# does.
+ci: test early
+	$(PYTHON_EXE) scripts/run_own_checks.py check-floorplan --summary build/checks/ci_summary.txt
 
 # ------------------------------------------------------------------------------
 # Layout picture of the placed chip
