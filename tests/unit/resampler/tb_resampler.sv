@@ -606,6 +606,17 @@ module tb_resampler;
     written_pair(index, "the memory test");
   endtask
 
+  // Raises a request and waits for the history to turn busy. Returns the
+  // cycles waited, TIMEOUT where it never does.
+  task automatic request_until_busy(input logic [26:0] word, output int cycles);
+    raise_request(word);
+    cycles = 0;
+    do begin
+      @(negedge clk);
+      cycles++;
+    end while (!history_busy && cycles < TIMEOUT);
+  endtask
+
   // With eight lanes frame N-1 arrives during a frame computation, and frame
   // N becomes pending in the first cycle with the history free. A first
   // request of the same word measures that cycle.
@@ -619,12 +630,7 @@ module tb_resampler;
     word             = {1'b0, last_written_index - 8'd16, 18'd0};
     resampler_enable = 1'b1;
 
-    raise_request(word);
-    length = 0;
-    do begin
-      @(negedge clk);
-      length++;
-    end while (!history_busy && length < TIMEOUT);
+    request_until_busy(word, length);
     while (history_busy && length < TIMEOUT) begin
       @(negedge clk);
       length++;
@@ -636,12 +642,7 @@ module tb_resampler;
       return;
     end
 
-    raise_request(word);
-    cycles = 0;
-    do begin
-      @(negedge clk);
-      cycles++;
-    end while (!history_busy && cycles < TIMEOUT);
+    request_until_busy(word, cycles);
     raise_frame(index, marked(index));
     cycles++;
     while (cycles < length - 3) begin
@@ -679,12 +680,7 @@ module tb_resampler;
     raise_frame(index, marked(index));
     wait_cycles(8);
 
-    raise_request(word);
-    cycles = 0;
-    do begin
-      @(negedge clk);
-      cycles++;
-    end while (!history_busy && cycles < TIMEOUT);
+    request_until_busy(word, cycles);
     wait_cycles(10);
     @(negedge clk);
     memory_test = 1'b0;
