@@ -716,8 +716,8 @@ total                  32,100  49,163  7,320  843,142
 
 The corrected size of the core logic is 48,765 cells with four lanes, as
 sign-off counts them in the flow's netlist of the RTL at freeze, which is
-1.5 times the plan. With the later ``hist_writer`` change the flow's netlist
-holds 48,966 such cells (run R15). The table and the figures below are
+1.5 times the plan. With the later changes to ``frame_ctrl`` and
+``hist_writer`` the flow's netlist holds 48,902 such cells (run R18). The table and the figures below are
 those of the RTL at freeze. The
 flow's flattened netlist holds 48,756 cells of the kind counted above, with
 837,742 um2, and sign-off also counts its nine bidirectional and tristate
@@ -809,9 +809,10 @@ first and diverged, because they count every macro in the core as fixed
 area inside each region. The floorplan check fails a unit when fewer than
 half of its registers lie within 20 um of its band. Registers that drive
 SRAM pins, such as the bank address registers, are left out, because they
-belong beside their macro. The centre units come closest to the limit
-(52% in run R3), because the frame counters and the coefficient window,
-which the register bank reads, sit by the registers in the north band. Each macro has a placement
+belong beside their macro. The centre units come closest to the limit,
+because the frame counters and the coefficient window, which the register
+bank reads, sit by the registers in the north band. In run R18 they hold
+46.5%, under the limit, which ``signoff/pending`` lists. Each macro has a placement
 keep-out of 20 um, clipped to the core, and macro origins snap to the site
 and row grid.
 
@@ -831,79 +832,80 @@ those pins is met by delay on the data outputs.
 
 The trees are built by the flow's tree builder from the placed sinks, with
 leaf clusters of at most eight registers within 60 um and trunk buffers every
-200 um. With buffers every 100 um the latest mclk register sat behind 14
-trunk buffers and missed its insertion budget by 0.66 ns after routing (run
-R9). A builder of the project's own, with a repeated trunk from each pad and
-a subtree behind every clock gate, met the budgets below on placement
-estimates, but in the capture view it put the MCLK registers 3 ns behind the
-core_clk registers through the test multiplexers, and hold repair then
-stretched the configuration crossings past their bound (run P5,
-``runs/p4_unit_placement.rst``). It is not used.
+200 um. A shorter trunk step puts more buffers in series on the longest
+branch and costs insertion delay.
 
-The multiplexer inputs are moved first. The functional input of each clock
-multiplexer is taken from the earliest buffer on its branch that lies no
-more than 100 um farther from it than its own driver. The tree builder
-hangs the test inputs on leaves of the core_clk SRAM tree. The test inputs
-of the tdm_bclk and spi_sclk multiplexers are taken from the first buffer
-after the core_clk pad, within 600 um, so that in test mode the registers
-that sample the TDM and SPI data inputs are clocked no later than through
-their own pads. Through a leaf they were clocked 3.51 ns after the core_clk
-edge against 2.79 ns for tdm_bclk, at the slow corner, and the tester's
-1 ns input hold then needed delay cells on the paths whose functional setup
-window is 4.345 ns (section 9.1). From the first buffer they are clocked
-about 2.8 ns after the edge (trial T1, ``runs/r15_signoff.rst``).
+The tree stage then corrects the builder's result in the following order
+(``flow/post_cts.tcl`` and ``flow/clock_sinks.tcl``):
 
-Three steps follow (``flow/clock_sinks.tcl``). Every clock
-net with more than eight loads is split into groups of at most eight by
-location, each behind a buffer at its centre, so the kit's fanout limit of 8
-holds on every clock net. Every clock pin of a multiplexer, clock gate,
-latch or register that lies more than 600 um from its driver gets a buffer
-every 400 um on the way, because the tree builder leaves the last wire of a
-branch uncut and the multiplexer inputs behind the pads' two-sink trees
-reached 300 to 415 ps at the slow corner. A buffer every 200 um there was
-0.28 ns slower than the wire. Last, every register clock pin whose
-estimated edge is over 0.12 ns at the slow corner gets a buffer of its own,
-because the tree builder leaves some registers on upper levels of its trees.
-The SRAM clock pins, functional and BIST, are left to the repair round,
-which buffers those over 0.15 ns on the extracted wires, and so are the
-clock gate inputs, which the tree builder hangs on the SRAM leaves (run R11
-left one at 174 ps). Each buffer on an SRAM pin delays an SRAM clock that
-must lead the registers. In run R4 every SRAM
-clock pin was taken by name, and the SRAM clocks then came 0.25 ns after the
-registers that drive their inputs, which broke the SRAM input hold by 0.5
-ns.
+1. The functional input of each clock multiplexer is taken from the
+   earliest buffer on its branch that lies no more than 100 um farther from
+   it than its own driver. For a branch of two sinks the builder puts the
+   root buffer midway between them, and the multiplexer input otherwise runs
+   there and back.
+2. The test inputs of the tdm_bclk and spi_sclk multiplexers are taken from
+   the first buffer after the core_clk pad, within 600 um. The builder hangs
+   them on leaves of the core_clk SRAM tree. From the first buffer, the
+   registers that sample the TDM and SPI data inputs are clocked in test
+   mode no later than through their own pads, so the tester's 1 ns input
+   hold needs no delay cells on paths whose functional setup window is
+   4.345 ns (section 9.1).
+3. Every clock net with more than eight loads is split into groups of at
+   most eight by location, each behind a buffer at its centre, so that the
+   kit's fanout limit of 8 holds on every clock net.
+4. Every clock pin of a multiplexer, clock gate, latch or register that lies
+   more than 600 um from its driver gets a buffer every 400 um on the way,
+   because the builder leaves the last wire of a branch uncut. A buffer
+   every 200 um is slower than the wire that it cuts.
+5. Every register clock pin whose estimated edge is over 0.12 ns at the slow
+   corner gets a buffer of its own, because the builder leaves some
+   registers on upper levels of its trees. The SRAM clock pins, functional
+   and BIST, and the clock gate inputs are left to the repair round, which
+   buffers those over 0.15 ns on the extracted wires. Each buffer on an SRAM
+   clock pin delays a clock that must lead the registers.
 
-The tree builder balances its trees on placement estimates, and routing
-moves them apart again (run R7 put the four lane branches of core_clk 0.49
-ns apart). The repair round on the routed database (``flow/eco.tcl``)
-therefore balances each tree on the extracted wires. It delays every
-subtree whose earliest register is more than a window before the clock's
-latest register with buffers ahead of it, as long as the subtree's own
-latest register keeps 0.15 ns of room, about one buffer on a routed wire.
-The window is the skew budget less 0.1 ns, and on core_clk less 0.15 ns,
-which also lifts the mean register arrival that the SRAM lead counts from.
-Subtrees with an SRAM clock pin or a lockup latch are left alone, so the
-SRAM lead is kept (run E3, ``runs/e3_clock_balance.rst``). In shift mode
-sign-off holds every port register within 1.2 ns of the mean register
-arrival. Balancing core_clk and mclk later raises that mean, so the round
+Routing moves the trees apart again, so the repair round on the routed
+database (``flow/eco.tcl``) balances each tree on the extracted wires. It
+delays every subtree whose earliest register is more than a window before
+the clock's latest register with buffers ahead of it, as long as the
+subtree's own latest register keeps 0.15 ns of room, about one buffer on a
+routed wire. The window is the skew budget less 0.1 ns, and on core_clk less
+0.15 ns, which also lifts the mean register arrival that the SRAM lead counts
+from. Subtrees with an SRAM clock pin or a lockup latch are left alone, so
+that the SRAM lead is kept.
+
+Each clock net that the balance splits is then judged by its placement
+estimate until it is routed, and that estimate is slower than the routed
+wire. On one core_clk branch of run R15 it gave 0.178 ns of wire delay where
+the extraction gave 0.044 ns, so the balance undercounted its own delay
+there by about 0.2 ns. After routing, the round therefore measures the
+register spread of core_clk and mclk again on the extracted wires, and where
+it exceeds 0.286 ns or 0.333 ns it balances that clock again, routes the
+changed nets and extracts them, for at most three rounds. Those windows lie
+0.064 and 0.067 ns inside the skew budgets of section 9.1. The same rounds
+give every clock pin whose extracted edge is over 150 ps at the slow corner
+a buffer of its own, since a sink buffer reroutes the rest of its leaf net
+after the pins on it have been judged, and they repair setup where it is
+below 0.02 ns at the slow corner and hold where it is below 0.03 ns at any
+corner.
+
+In shift mode sign-off holds every port register within 1.2 ns of the mean
+register arrival. Balancing core_clk and mclk raises that mean, so the round
 ends with the capture clock, which reaches every register through the test
 multiplexers, and delays any subtree that arrives more than 0.9 ns before
-the mean (run R8). That delay goes on the multiplexer's test input where it
-can, so the functional clock behind it keeps its arrival.
+the mean. That delay goes on the multiplexer's test input where it can, so
+that the functional clock behind it keeps its arrival.
 
-After the balance the round measures the SRAM lead. The sink buffers on slow
-SRAM clock pins make the SRAM clocks later, and in run R11 the lead ended at
-0.763 ns. Where the lead is short of 0.9 ns, each highest core_clk subtree
-that holds no SRAM clock pin and no test multiplexer input is delayed by
-the shortfall, which moves every register and leaves the SRAM leaves and
-the capture clock's path into the other trees where they are. These are the
-register tree below the pad and the five clock gates. The shift stops where
-the latest register would pass 2.7 ns, 0.1 ns inside the insertion budget
-(trial E6, ``runs/r12_signoff.rst``). In run R12 the lead reached 0.935
-ns, but mostly on the SRAM side: the delay buffer took the register tree's
-root buffer off the core_clk pad's net, whose faster edge made the SRAM
-tree about 0.15 ns earlier, and the register tree's root moved by only
-0.02 ns.
+After the balance the round measures the SRAM lead. The buffers on slow SRAM
+clock pins make the SRAM clocks later. Where the lead is short of 0.9 ns,
+each highest core_clk subtree that holds no SRAM clock pin and no test
+multiplexer input is delayed by the shortfall, which moves every register
+and leaves the SRAM leaves and the capture clock's path into the other trees
+where they are. These are the register tree below the pad and the five clock
+gates. The shift stops where the latest register would pass 2.7 ns, 0.1 ns
+inside the insertion budget. Last, the round delays the functional input of
+the tdm_bclk multiplexer by an amount that it derives from the TDM input
+slack (section 9.1).
 
 The element output registers load once every four MCLK cycles, but timing
 does not see that enable, so every MCLK edge is checked. Setup has a whole
@@ -916,9 +918,9 @@ than those registers, on a shallow tree of their own, so that the data stay
 at the pins for the hold time after the SRAM's edge without delay cells at
 the pin edges. The paths into the SRAM give up that time (the address and
 data paths have several nanoseconds to spare), and the read path into the
-capture flops, which stay on the register tree, gains it. A later SRAM clock
-would work the other way: in a trial it left 1.77 ns of hold to repair at
-the SRAM data pins.
+capture flops, which stay on the register tree, gains it. An SRAM clock
+later than the registers would turn the input hold into delay cells at the
+SRAM pin edges.
 
 9.1 Budgets
 -----------
@@ -962,15 +964,17 @@ tdm_bclk
   (0.91 ns at the slow corner) and the frame-start logic, which reaches the
   frame index increment and about 110 register enables through up to 17
   gates. Insertion therefore adds to the setup slack one for one, and the
-  repair round delays the whole tree by 0.25 ns at its multiplexer's
-  functional input. The inputs change no earlier than 2 ns after the
-  sampling edge, so their functional hold had over 1.5 ns to spare before
-  that delay (run R14). In test mode the tester changes them 1 ns after the
-  core_clk edge, and the capture clock reaches the TDM registers through
-  the multiplexer's test input, which the round's delay does not reach,
-  0.6 ns before tdm_bclk did in R14. The insertion budget of 2.6 ns keeps the part of the tree
-  below the multiplexer, which both clocks pass, inside the shift-mode
-  window.
+  repair round delays the whole tree at its multiplexer's functional input
+  by at least 0.25 ns, and by as much more as lifts the worst TDM input
+  path to +0.15 ns at the slow corner before its setup repair, as long as
+  the latest TDM register stays at 2.55 ns or less on the round's estimate.
+  The inputs change no earlier than 2 ns after the sampling edge, so their
+  functional hold keeps over 1 ns after that delay.
+  In test mode the tester changes them 1 ns after the core_clk edge, and
+  the capture clock reaches the TDM registers through the multiplexer's
+  test input, which the delay does not reach, about 0.6 ns before tdm_bclk
+  does. The insertion budget of 2.6 ns keeps the part of the tree below the
+  multiplexer, which both clocks pass, inside the shift-mode window.
 
 spi_sclk
   ``spi_mosi`` settles at most 45 ns after the falling edge of SCLK, 5 ns
@@ -980,9 +984,10 @@ spi_sclk
   and the hold delay, while at the fast corner hold needs a data delay of
   about the insertion delay. The pad alone takes 0.05 ns at the fast
   corner and 0.82 ns at the slow one, so this is the narrowest window of
-  the chip's ports. In run R15 it was met by +0.069 ns of setup at the slow
-  corner and +0.025 ns of hold at the fast corner, with the tree at
-  1.585 ns. A budget of 2.5 ns keeps the tree inside the shift-mode window.
+  the chip's ports. In run R18 it is met by +0.030 ns of setup at the slow
+  corner and +0.057 ns of hold at the fast corner, with the tree at
+  1.575 ns. A budget of 2.5 ns keeps the tree inside the shift-mode
+  window.
 
 The budgets are listed below. The skew of the two slower interfaces is held
 near the fastest clock to output at the slow corner, so that their shift

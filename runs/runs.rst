@@ -52,6 +52,10 @@ T2    0e020b7  4         clock tree   -0.01      n/r       -0.15     n/r    n/r 
 R14   0e020b7  4         sign-off     -0.021     -0.02     +0.024    0      0         n/r           48,966
 E7    9ac28a7  4         ECO round    +0.068     0         +0.025    n/r    0         n/r           48,966
 R15   9ac28a7  4         sign-off     +0.069     0         +0.025    0      0         1,031,886     48,966
+E8    947726c  4         ECO round    +0.069     0         +0.025    n/r    0         n/r           48,966
+R16   947726c  4         ECO round    -0.004     n/k       -0.014    0      n/k       n/r           48,902
+R17   967d07f  4         sign-off     +0.030     0         +0.048    0      0         1,035,072     48,902
+R18   a11e66b  4         sign-off     +0.030     0         +0.048    0      0         1,035,215     48,902
 ====  =======  ========  ===========  =========  ========  ========  =====  ========  ============  ======
 
 n/r: not reached by that run. P1 ran on a working tree between commits
@@ -131,6 +135,20 @@ R14's routed database, and its figures are the round's own after routing.
 R15 is ``make signoff`` from a clone of 9ac28a7 whose flow stages up to
 routing were copied from R14, since no input of those stages differs
 between the two commits.
+
+E8 ran the repair round of commit 947726c alone on R15's routed database,
+and its figures are the round's own after routing. R16 and R17 are
+``make signoff`` from clones of 947726c and 967d07f into empty build
+folders, every stage rebuilt after the ``hist_writer`` change of commit
+6c14e6c. R16 was stopped in the last rounds of its repair round, and its
+figures are the round's own after its first routing; its TNS and router
+count are n/k, not kept, since its logs were lost with the machine that
+ran it. R18 is ``make
+signoff`` from a clone of 37873bf whose flow stages up to routing were
+copied from R17, since no input of those stages differs between the two
+commits. The clone was brought to a11e66b before sign-off started, which
+changed only ``runs/signoff.csv``, ``signoff/pending`` and the ``ci``
+target of the Makefile (``runs/r18_signoff.rst``).
 
 The RTL is frozen at commit ad1a7b2, the RTL of runs R1 and R2. A later
 RTL change needs a reason from a report, a review finding or a failing
