@@ -266,9 +266,12 @@ TDM inputs keep +0.137 ns of setup at slow (R15: +0.120 ns) and ``spi_mosi``
 and +0.025 ns), read with OpenSTA on sign-off's database, libraries and
 extraction. The TDM margin is kept; the ``spi_mosi`` setup margin is not:
 it is 0.039 ns below R15's, and its hold margin 0.032 ns above. The first
-of the last rounds repaired hold at the fast corner from -0.014 ns (at
-``spi_mosi``, as in R16) to +0.051 ns with 0.02 ns of setup margin, and
-the round's slow setup fell from +0.090 ns to +0.030 ns in the same round.
+of the last rounds repaired hold at the fast corner from -0.014 ns to
++0.051 ns with 0.02 ns of setup margin, and the round's slow setup fell
+from +0.090 ns to +0.030 ns in the same round. The round's reports of that
+round were written over by the next ones, so the path of the -0.014 ns is
+not kept; in R16, with the same netlist and routing, it was ``spi_mosi``
+into ``u_spi.address_q[0]``.
 The two margins add up to 0.087 ns against R15's 0.094 ns of the 1.64 ns
 window that the pin has at the slow corner.
 

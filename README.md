@@ -73,11 +73,13 @@ included.
   registers of `coef_engine` and `frame_ctrl` settled north of the band,
   towards the coefficient SRAMs `u_coef0` and `u_coef1`. It passed in R15
   and came with the netlist of the `hist_writer` change. Both rows are
-  listed in `signoff/pending`; the placement is not changed in this round.
+  listed in `signoff/pending`.
 - `spi_mosi` is met by only +0.030 ns of setup at the slow corner and
   +0.057 ns of hold at the fast corner, 0.039 ns less setup and 0.032 ns
-  more hold than in R15: the repair round's last hold repair at the fast
-  corner took it from -0.014 ns to +0.051 ns. Its window is 1.64 ns wide
+  more hold than in R15. The first of the round's last rounds repaired the worst
+  fast-corner hold from -0.014 ns to +0.051 ns, and the round's slow setup
+  fell from +0.090 ns to +0.030 ns in it; which path the -0.014 ns was is
+  not kept (in R16 it was `spi_mosi`). Its window is 1.64 ns wide
   at the slow corner after the 3 ns uncertainty, and the pad alone takes
   0.82 ns there.
 - In R18 the fanout of `tdm_fsync` and of `tdm_sdata` each holds one hold
