@@ -92,6 +92,14 @@ included.
   splits read slower than the routed wires (`runs/r18_signoff.rst`,
   specification section 9). The last rounds now balance again on the
   extracted wires, whichever way the estimate errs.
+- `scripts/clock_tree_report.tcl` (`make clock-trees`) and the project's
+  other OpenSTA scripts read the kit's standard-cell Liberty (revision
+  0.1.4), while the flow and sign-off read the flow platform's copy
+  (revision 0.1.3). On R18's final database, with sign-off's extraction and
+  constraints, the worst TDM input setup reads +0.012 ns with the kit's
+  copy against +0.137 ns with the platform's. The clock tree figures above
+  come from the kit's copy; sign-off's own clock checks pass on the
+  platform's.
 - `runs/signoff.csv` holds R17's setup slack, hold slack and count of
   excepted endpoints and R11's other figures, which R18 met within 2%.
 
