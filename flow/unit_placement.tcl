@@ -137,6 +137,78 @@ dict for {macro_name flops} $capture {
 }
 
 # ------------------------------------------------------------------------------
+# Coefficient broadcast at the lane band centre
+# ------------------------------------------------------------------------------
+
+# The engine reads banks in both outer macro rows, so its bank nets keep their
+# length wherever it sits between the north row and the lanes, and its nets
+# to the register bank and the tracker drew it north of its band. The
+# registers that broadcast the coefficient to every lane are held at the
+# centre of the four lanes during global placement, on the axis of the
+# channel between the history macros, and are released for legalization
+# afterwards.
+set lane_count [llength [lsort -unique [lmap inst [$block getInsts] {
+  if {![regexp {^u_core/g_lane\\\[([0-9]+)\\\]\.} [$inst getName] -> lane]} {
+    continue
+  }
+  set lane
+}]]]
+
+set broadcast {}
+foreach inst [$block getInsts] {
+  if {![string match "u_core/u_coef_engine/*" [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set lanes {}
+    foreach load [$net getITerms] {
+      if {[regexp {^u_core/g_lane\\\[([0-9]+)\\\]\.} [[$load getInst] getName] -> lane]} {
+        lappend lanes $lane
+      }
+    }
+    if {[llength [lsort -unique $lanes]] == $lane_count} {
+      lappend broadcast $inst
+      break
+    }
+  }
+}
+if {[llength $broadcast] == 0} {
+  utl::error FLW 915 "No coefficient register drives every lane"
+}
+
+foreach name {hist0 hist1 hist2} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "u_core/u_$name/*" [$inst getName]]} {
+      set hist_box($name) [$inst getBBox]
+    }
+  }
+}
+set centre_x [expr {([$hist_box(hist0) xMax] + [$hist_box(hist1) xMin]) / 2}]
+set centre_y [expr {([$hist_box(hist2) yMax] + [$hist_box(hist0) yMin]) / 2}]
+
+set per_row    10
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set width      [[[lindex $broadcast 0] getMaster] getWidth]
+set row_total  [expr {([llength $broadcast] + $per_row - 1) / $per_row}]
+set index 0
+foreach inst $broadcast {
+  set column [expr {$index % $per_row}]
+  set row    [expr {$index / $per_row}]
+  $inst setLocation [expr {$centre_x + ($column - $per_row / 2) * $width}] \
+                    [expr {$centre_y + ($row - $row_total / 2) * $row_height}]
+  $inst setPlacementStatus FIRM
+  incr index
+}
+set ::unit_broadcast $broadcast
+utl::report "Coefficient broadcast: [llength $broadcast] registers held at\
+  [format "%.1f %.1f" [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] for $lane_count lanes"
+
+# ------------------------------------------------------------------------------
 # Start from the bands
 # ------------------------------------------------------------------------------
 
@@ -150,4 +222,7 @@ proc ::global_placement {args} {
     set args [lreplace $args $index $index]
   }
   ::unit_global_placement -skip_initial_place {*}$args
+  foreach inst $::unit_broadcast {
+    $inst setPlacementStatus PLACED
+  }
 }
