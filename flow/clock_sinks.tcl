@@ -218,51 +218,6 @@ proc shorten_mux_inputs {slack test_clocks test_slack} {
 }
 
 # ------------------------------------------------------------------------------
-# Clock gates on SRAM leaves
-# ------------------------------------------------------------------------------
-
-# The tree builder clusters the clock gates of the lanes and the engine with
-# SRAM clock pins and places the leaf buffer by the macro, so a gate on the
-# other side of the macro is fed by a wire around it. In run R19 the lane 1
-# and engine gates hung on a leaf north of u_hist1, and the lane 1 branch
-# came out 0.43 ns later than in R17. Each gate on a leaf that drives an SRAM
-# clock pin moves to the net above that leaf and gets a buffer of its own
-# beside it, which keeps its number of stages.
-proc gates_off_sram_leaves {name} {
-  set moved {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    set leaf [$clock_pin getNet]
-    if {$leaf eq "NULL"} continue
-    set driver [output_iterm $leaf]
-    if {$driver eq ""} continue
-    set input [buffer_input [$driver getInst]]
-    if {$input eq "" || [$input getNet] eq "NULL"} continue
-    set sram 0
-    foreach iterm [$leaf getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set sram 1
-      }
-    }
-    if {!$sram} continue
-    utl::report "Clock gate [$inst getName]: CLK moved from [$leaf getName] to [[$input getNet] getName]"
-    $clock_pin disconnect
-    $clock_pin connect [$input getNet]
-    lappend moved $clock_pin
-  }
-
-  estimate_parasitics -placement
-  set count 0
-  foreach clock_pin $moved {
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [sta_pin $clock_pin]] \
-      -location [iterm_location $clock_pin] -buffer_name ${name}_$count -net_name ${name}_net_$count
-    incr count
-  }
-  return $count
-}
-
-# ------------------------------------------------------------------------------
 # Long clock wires
 # ------------------------------------------------------------------------------
 

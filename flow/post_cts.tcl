@@ -8,13 +8,10 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/asrc_chip.sdc
 
 # ------------------------------------------------------------------------------
-# Clock gates, multiplexer inputs, wide nets, long wires and slow clock pins
+# Multiplexer inputs, wide nets, long wires and slow clock pins
 # ------------------------------------------------------------------------------
 
 source $::env(PROJECT_ROOT)/flow/clock_sinks.tcl
-set gate_count [gates_off_sram_leaves clock_gate_feed]
-utl::report "Clock gates: $gate_count moved off SRAM leaves"
-
 set mux_count [shorten_mux_inputs 100 {tdm_bclk spi_sclk} 600]
 utl::report "Clock multiplexers: $mux_count inputs moved up their branch"
 
