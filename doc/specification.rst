@@ -717,7 +717,7 @@ total                  32,100  49,163  7,320  843,142
 The corrected size of the core logic is 48,765 cells with four lanes, as
 sign-off counts them in the flow's netlist of the RTL at freeze, which is
 1.5 times the plan. With the later changes to ``frame_ctrl`` and
-``hist_writer`` the flow's netlist holds 48,902 such cells (run R18). The table and the figures below are
+``hist_writer`` the flow's netlist holds 48,902 such cells (runs R18 and R19). The table and the figures below are
 those of the RTL at freeze. The
 flow's flattened netlist holds 48,756 cells of the kind counted above, with
 837,742 um2, and sign-off also counts its nine bidirectional and tristate
@@ -802,17 +802,24 @@ connect to. The capture flops of every SRAM are fixed first, in the three
 rows nearest the macro's pin edge and centred on the DOUT pin that drives
 them. Global placement then starts with every cell of a unit at a random
 point of its band (``flow/unit_placement.tcl``) rather than at the core
-centre. Its timing and routability passes are off, because their net
-weights and cell inflation pulled the back end into the lane band (run P4),
-and timing is repaired after placement. The placer's own fence regions were tried
-first and diverged, because they count every macro in the core as fixed
-area inside each region. The floorplan check fails a unit when fewer than
-half of its registers lie within 20 um of its band. Registers that drive
-SRAM pins, such as the bank address registers, are left out, because they
-belong beside their macro. The centre units come closest to the limit,
-because the frame counters and the coefficient window, which the register
-bank reads, sit by the registers in the north band. In run R18 they hold
-46.5%, under the limit, which ``signoff/pending`` lists. Each macro has a placement
+centre. The 20 registers that broadcast the coefficient to every lane are
+held at the centre of the four lanes, on the axis of the row 2 channel,
+during global placement and are released for legalization afterwards. The
+engine reads banks in both outer macro rows, so its bank nets keep their
+length wherever it sits between the north row and the lanes, and without
+that hold its nets to the register bank and the tracker draw it into the
+free east half of the north band (run R17). The placer's timing and
+routability passes are off, because their net weights and cell inflation
+pulled the back end into the lane band (run P4), and timing is repaired
+after placement. Its own fence regions were tried first and diverged,
+because they count every macro in the core as fixed area inside each
+region. The floorplan check fails a unit when fewer than half of its
+registers lie within 20 um of its band. Registers that drive SRAM pins,
+such as the bank address registers, are left out, because they belong
+beside their macro. The centre units come closest to the limit, because
+the frame counters and the coefficient window, which the register bank
+reads, sit by the registers in the north band. In run R19 they hold 62.6%,
+at placement and on the final database. Each macro has a placement
 keep-out of 20 um, clipped to the core, and macro origins snap to the site
 and row grid.
 
@@ -984,9 +991,9 @@ spi_sclk
   and the hold delay, while at the fast corner hold needs a data delay of
   about the insertion delay. The pad alone takes 0.05 ns at the fast
   corner and 0.82 ns at the slow one, so this is the narrowest window of
-  the chip's ports. In run R18 it is met by +0.030 ns of setup at the slow
-  corner and +0.057 ns of hold at the fast corner, with the tree at
-  1.575 ns. A budget of 2.5 ns keeps the tree inside the shift-mode
+  the chip's ports. In run R19 it is met by +0.055 ns of setup at the slow
+  corner and +0.068 ns of hold at the fast corner, with the tree at
+  1.842 ns. A budget of 2.5 ns keeps the tree inside the shift-mode
   window.
 
 The budgets are listed below. The skew of the two slower interfaces is held

@@ -56,6 +56,12 @@ E8    947726c  4         ECO round    +0.069     0         +0.025    n/r    0   
 R16   947726c  4         ECO round    -0.004     n/k       -0.014    0      n/k       n/r           48,902
 R17   967d07f  4         sign-off     +0.030     0         +0.048    0      0         1,035,072     48,902
 R18   a11e66b  4         sign-off     +0.030     0         +0.048    0      0         1,035,215     48,902
+P6    (tree)   4         glob. place  n/r        n/r       n/r       n/r    n/r       n/r           48,902
+P7    (tree)   4         glob. place  n/r        n/r       n/r       n/r    n/r       n/r           48,902
+P8    (tree)   4         placement    -2.53      -817.7    -0.24     n/r    n/r       n/r           48,902
+R19   5e5676b  4         sign-off     +0.055     0         +0.040    0      0         1,040,448     48,902
+R20   141385b  4         ECO round    +0.182     0         -0.190    0      n/r       n/r           48,902
+R21   54a3594  4         sign-off     +0.055     0         +0.040    0      0         1,040,448     48,902
 ====  =======  ========  ===========  =========  ========  ========  =====  ========  ============  ======
 
 n/r: not reached by that run. P1 ran on a working tree between commits
@@ -149,6 +155,23 @@ copied from R17, since no input of those stages differs between the two
 commits. The clone was brought to a11e66b before sign-off started, which
 changed only ``runs/signoff.csv``, ``signoff/pending`` and the ``ci``
 target of the Makefile (``runs/r18_signoff.rst``).
+
+P6 to P8 placed R17's floorplan database from the working tree, P6 at 8
+threads and P7 and P8 at 7. P6 and P7 kept the start points off the
+macros, and P7 and P8 held the coefficient broadcast registers at the lane
+band centre; P8's change is that of commit 5e5676b. P6 and P7 were judged
+after global placement on the floorplan check alone. P8's figures come from
+``scripts/placed_timing.tcl`` on its placed database, before the tree and
+the repair after it, where R17 read -1.67 ns and -772.6 ns. R19 is ``make
+signoff`` from a clone of 5e5676b into an empty build folder, every stage
+rebuilt (``runs/r19_signoff.rst``). R20 is ``make signoff`` from a clone of
+141385b into an empty build folder, stopped in the last rounds of its
+repair round; its figures are the round's own after its second routing,
+with the hold miss at the slow corner. R21 is ``make signoff`` in R19's
+clone, brought to commit 54a3594, which renewed two figures of
+``runs/signoff.csv`` and ``signoff/pending``; no flow stage was redone,
+and R21 made the GDS again and ran sign-off and the project checks on
+R19's layout, so its figures are R19's.
 
 The RTL is frozen at commit ad1a7b2, the RTL of runs R1 and R2. A later
 RTL change needs a reason from a report, a review finding or a failing

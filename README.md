@@ -8,84 +8,95 @@ a CIC, and drive 32 unit DAC elements through four fifth-order, nine-level
 noise shapers with data-weighted averaging. The chip `asrc_chip` is one flat
 level with 64 pads, eight SRAM macros and a 115 MHz core clock.
 
-![routed asrc_chip with seal ring and fill, run R18](runs/layout_route.png)
+![routed asrc_chip with seal ring and fill, run R19](runs/layout_route.png)
 
 ## Status
 
-The design is **not signed off**. The last `make signoff` run is R18
-(`runs/r18_signoff.rst`), of commit a11e66b. Its clone's flow stages up to
-routing were those of R17, a `make signoff` from a clone of 967d07f into an
-empty build folder, since no input of those stages differs between the two
-commits; R18 ran the repair round, the GDS with seal ring and fill and every
-check in the func, shift and mbist modes at the slow, typical and fast
-corners. The commits after a11e66b change only documents, run records and
-a unit bench, which neither the flow nor sign-off reads. R18's verdict was
-SIGNOFF OPEN, which is not signed off: 27 checks passed, among them DRC,
-LVS, IR drop, equivalence, gate-level simulation with the memory test,
-crossings, clocks, slack in every mode and corner, `record` and the goals,
-and routing and electrical failed only on their listed rows. Of the project
-checks, six passed and `make floorplan-final` missed on the centre unit
-band, which `signoff/pending` lists, so `make signoff` ended without an
-error. `make handoff` built the hand-off views from R18's database and read
-them back: 98 checks passed and none failed (`doc/integration.rst`,
-section 6).
+The design is **not signed off**. The layout is that of run R19
+(`runs/r19_signoff.rst`), a `make signoff` of commit 5e5676b from a clone
+into an empty build folder, every stage rebuilt. R19's verdict was SIGNOFF
+FAIL on `record` alone, whose power and count of excepted endpoints the new
+placement had moved: 26 checks passed, among them DRC, LVS, IR drop,
+equivalence, gate-level simulation with the memory test, crossings, clocks,
+slack in every mode and corner and the goals, and routing and electrical
+failed only on their listed rows. Of the project checks, six passed,
+`make floorplan-final` among them, and `make clock-trees` missed the
+core_clk insertion budget. R21 ran `make signoff` again in R19's clone,
+brought to commit 54a3594, which renews those two figures in
+`runs/signoff.csv` from R19's layout (`signoff run --record`) and lists the
+insertion miss in `signoff/pending`. No flow stage was redone: R21 made the
+GDS with seal ring and fill again and ran sign-off and the project checks
+on R19's layout. Its verdict was SIGNOFF OPEN, which is not signed off:
+27 checks passed, `record` among them, and routing and electrical failed
+only on their listed rows. Of the project checks, six passed and `make
+clock-trees` missed on its listed row, so `make signoff` ended without an
+error.
+The commits after 5e5676b leave every input of the flow stages as it was
+in R19: a tree-stage change that run R20 tried was reverted, and the rest
+are documents, records and `signoff/pending`. `make handoff` built the
+hand-off views from R19's layout and read them back: 98 checks passed and
+none failed (`doc/integration.rst`, section 6).
 
-The table compares the targets with what R18 measured, bench figures
+The table compares the targets with what R19 measured, bench figures
 included.
 
 | target | specification | measured | where | state |
 |---|---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at slow corner | setup met in every mode and corner; the worst path of any clock is +0.030 ns at slow (`spi_mosi`), the worst core_clk path is +0.47 ns (CTRL register into a lane accumulator) | R18 slack | met |
-| hold | 50 ps uncertainty | met in every mode and corner, worst +0.048 ns at fast in shift mode (a TDM sample register into the history write data), +0.057 ns in func mode (`spi_mosi`) | R18 slack | met |
-| TDM inputs | 16 ns after the falling edge of BCLK, 2 ns hold, at 24.576 MHz | setup +0.137 ns at slow; hold +1.28 ns at slow; in shift mode the tester's 1 ns hold +0.80 ns at slow | R18 slack, OpenSTA | met |
-| SPI | 45 ns in after the falling edge, 50 ns out, at 10 MHz | `spi_mosi` setup +0.030 ns at slow, hold +0.057 ns at fast; `spi_miso` +39.20 ns at slow | R18 slack, OpenSTA | met, with thin margins |
-| mclk, tdm_bclk, spi_sclk | 40.69, 40.69, 100 ns | met in setup and hold at every corner | R18 slack | met |
-| element outputs | 18 ns against elem_clk into 10 pF | output setup and hold met at every corner (setup +17.02 ns at slow, hold +0.32 ns at fast); the 10 pF load lies past the bidirectional and tristate pads' tables, which end at 10 pF | R18 slack, electrical | open (kit tables) |
-| scan | 8 chains within 5%, shift at 25 MHz | 8 chains of 913 to 914 flops (0.1%); flush through every chain passes; shift mode met in setup and hold at every corner | R18 slack, floorplan-final, `make scan-shift` | met |
-| memory test | march at 115 MHz, netlist simulation, BIST mode at both corners | march passes on the routed netlist from four start states (gatesim); every SRAM's read data is captured directly in flops (`make sram-capture`); mbist mode met in setup and hold at every corner | R18 gatesim, slack, `make sram-capture` | met |
-| clock trees | fanout 8, slew 150 ps typical; budgets of specification section 9.1 | at slow, latest register and register skew: core_clk 2.698 / 0.272 ns, mclk 2.633 / 0.274 ns, tdm_bclk 2.523 / 0.144 ns, spi_sclk 1.575 / 0.013 ns; SRAM lead 0.979 ns (0.8 to 1.5); no clock pin over 150 ps at slow (worst 135 ps), fanout at most 8 | R18 clocks, `make clock-trees` | met |
-| frame latency | at most 160 core cycles | 142 | R18 bench | met |
-| underruns | 0 | 0 | R18 bench | met |
-| frames checked | at least 128 | 136, bit-exact against the models | R18 bench | met |
-| core | square, 56% utilization | 1,804.80 x 1,806.84 um, 56% at the floorplan | R18 placement | met |
-| unit bands | each unit's registers at least half within 20 um of its band (specification section 8.2) | 14 of 15 units; the centre unit holds 46.5% (352 of 757) | R18 `make floorplan-final` | open (listed) |
-| die | at most 6,724,100 um2 | 2,593.08 um square, 6,724,064 um2 | R18 goals | met |
-| cells | about 32,000 | 48,902 logic cells (specification section 8.1.1 gives them by unit at RTL freeze) | R18 size | over the estimate |
-| routing | Metal1 to Metal5, no overflow, no DRC | 0 overflow, 0 router violations, 3.22 m of wire | R18 routing | met but for the pads' TopMetal2 pins (tool row) |
-| IR drop | at most 3% per rail | 0.28% on VDD, 0.26% on VSS at 39.2 mW (workload) | R18 ir, power | met |
-| DRC, LVS | kit decks, no waiver | DRC clean with the main, extra and density rules (the 823 Pad.fR markers where a bond pad meets its I/O cell lie inside the pad black boxes and are not counted); LVS 24 of 24 | R18 drc, lvs | met |
-| seal ring, fill | kit seal ring, density rules | seal ring at the die edge; density deck passes on the filled GDS | R18 drc, `make density` | met |
-| electrical | Liberty slew, capacitance and fanout limits | no pin over slew; over capacitance only the 32 element ports and 9 pads at the board load | R18 electrical | open (board load) |
-| coverage | 90% lines and branches | 97.3% lines, 95.8% branches | R18 coverage | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | R18 mutants | met |
+| core clock | 115 MHz (8.695 ns) at slow corner | setup met in every mode and corner; the worst path of any clock is +0.055 ns at slow (`spi_mosi`), the worst core_clk path is +0.47 ns (`hist_writer` index into a `frame_ctrl` counter) | R19 slack | met |
+| hold | 50 ps uncertainty | met in every mode and corner, worst +0.040 ns at fast in shift mode (a TDM sample register into the history write data), +0.068 ns in func mode (`spi_mosi`) | R19 slack | met |
+| TDM inputs | 16 ns after the falling edge of BCLK, 2 ns hold, at 24.576 MHz | setup +0.220 ns at slow; hold +1.32 ns at slow; in shift mode the tester's 1 ns hold +0.47 ns at slow | R19 slack, OpenSTA | met |
+| SPI | 45 ns in after the falling edge, 50 ns out, at 10 MHz | `spi_mosi` setup +0.055 ns at slow, hold +0.068 ns at fast; `spi_miso` +38.85 ns at slow | R19 slack, OpenSTA | met, with thin margins |
+| mclk, tdm_bclk, spi_sclk | 40.69, 40.69, 100 ns | met in setup and hold at every corner | R19 slack | met |
+| element outputs | 18 ns against elem_clk into 10 pF | output setup and hold met at every corner (setup +17.23 ns at slow, hold +0.23 ns at fast); the 10 pF load lies past the bidirectional and tristate pads' tables, which end at 10 pF | R19 slack, electrical | open (kit tables) |
+| scan | 8 chains within 5%, shift at 25 MHz | 8 chains of 913 to 914 flops (0.1%); flush through every chain passes; shift mode met in setup and hold at every corner | R19 slack, floorplan-final, `make scan-shift` | met |
+| memory test | march at 115 MHz, netlist simulation, BIST mode at both corners | march passes on the routed netlist from four start states (gatesim); every SRAM's read data is captured directly in flops (`make sram-capture`); mbist mode met in setup and hold at every corner | R19 gatesim, slack, `make sram-capture` | met |
+| clock trees | fanout 8, slew 150 ps typical; budgets of specification section 9.1 | at slow, latest register and register skew: core_clk 3.067 / 0.237 ns, mclk 2.603 / 0.278 ns, tdm_bclk 2.460 / 0.192 ns, spi_sclk 1.842 / 0.018 ns; SRAM lead 1.243 ns (0.8 to 1.5); no clock pin over 150 ps at slow (worst 106 ps), fanout at most 8 | R19 clocks, `make clock-trees` | open (core_clk insertion over 2.8 ns, listed) |
+| frame latency | at most 160 core cycles | 142 | R19 bench | met |
+| underruns | 0 | 0 | R19 bench | met |
+| frames checked | at least 128 | 136, bit-exact against the models | R19 bench | met |
+| core | square, 56% utilization | 1,804.80 x 1,806.84 um, 56% at the floorplan | R19 placement | met |
+| unit bands | each unit's registers at least half within 20 um of its band (specification section 8.2) | all 15 units; the centre unit holds 62.6% (474 of 757), at placement and on the final database | R19 `make check-floorplan`, `make floorplan-final` | met |
+| die | at most 6,724,100 um2 | 2,593.08 um square, 6,724,064 um2 | R19 goals | met |
+| cells | about 32,000 | 48,902 logic cells (specification section 8.1.1 gives them by unit at RTL freeze) | R19 size | over the estimate |
+| routing | Metal1 to Metal5, no overflow, no DRC | 0 overflow, 0 router violations, 3.21 m of wire | R19 routing | met but for the pads' TopMetal2 pins (tool row) |
+| IR drop | at most 3% per rail | 0.28% on VDD, 0.24% on VSS at 40.5 mW (workload) | R19 ir, power | met |
+| DRC, LVS | kit decks, no waiver | DRC clean with the main, extra and density rules (the 823 Pad.fR markers where a bond pad meets its I/O cell lie inside the pad black boxes and are not counted); LVS 24 of 24 | R19 drc, lvs | met |
+| seal ring, fill | kit seal ring, density rules | seal ring at the die edge; density deck passes on the filled GDS | R19 drc, `make density` | met |
+| electrical | Liberty slew, capacitance and fanout limits | no pin over slew; over capacitance only the 32 element ports and 9 pads at the board load | R19 electrical | open (board load) |
+| coverage | 90% lines and branches | 97.3% lines, 95.8% branches | R19 coverage | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | R19 mutants | met |
 
 ### Open
 
+- `make clock-trees` misses the core_clk insertion budget: the latest
+  core_clk register arrives at 3.067 ns at the slow corner against 2.8 ns,
+  while the skew (0.237 ns), the SRAM lead and every other budget of
+  specification section 9.1 are met. With the engine placed in the lane
+  band, the tree builder left the lane 1 and engine clock gates on SRAM
+  leaves north of `u_hist1` and lane 3's on a leaf by `u_coef3`, and the
+  repair round's balance, which can only delay early subtrees, lifted the
+  whole tree to those branches. Feeding the gates from the trunk (run R20)
+  brought the branches in but left `spi_mosi` hold at -0.19 ns at the slow
+  corner after the round, so that change was reverted. The row is listed
+  in `signoff/pending`.
 - The element and MISO pads carry their 10 pF board load past the end of
   their Liberty tables (+0.05 ns by extrapolation), and the board driver of
   every inout port is held to its 1.2 pF limit. These stay listed.
 - `routing`: the router check counts the ports' pin shapes on the TopMetal2
-  bond pads as routing above Metal5. Tried again in R17 and R18 with signoff
+  bond pads as routing above Metal5. Tried again in R17 to R21 with signoff
   1.6d: unchanged. It stays as a row whose reason starts with `tool:`.
-- The unit band check (`make check-floorplan` at placement, `make
-  floorplan-final` on the final database) misses on the centre unit: 46.5%
-  of its registers lie within 20 um of the band, against half. Most
-  registers of `coef_engine` and `frame_ctrl` settled north of the band,
-  towards the coefficient SRAMs `u_coef0` and `u_coef1`. It passed in R15
-  and came with the netlist of the `hist_writer` change. Both rows are
-  listed in `signoff/pending`.
-- `spi_mosi` is met by only +0.030 ns of setup at the slow corner and
-  +0.057 ns of hold at the fast corner, 0.039 ns less setup and 0.032 ns
-  more hold than in R15. The first of the round's last rounds repaired the worst
-  fast-corner hold from -0.014 ns to +0.051 ns, and the round's slow setup
-  fell from +0.090 ns to +0.030 ns in it; which path the -0.014 ns was is
-  not kept (in R16 it was `spi_mosi`). Its window is 1.64 ns wide
-  at the slow corner after the 3 ns uncertainty, and the pad alone takes
-  0.82 ns there.
-- In R18 the fanout of `tdm_fsync` and of `tdm_sdata` each holds one hold
-  delay cell (`sg13g2_dlygate4sd3_1`), and the repair round puts four
-  buffers (0.47 ns) at the functional input of the tdm_bclk multiplexer for
-  the TDM input setup. They stay in the layout.
+- `spi_mosi` is met by +0.055 ns of setup at the slow corner and +0.068 ns
+  of hold at the fast corner, against R15's +0.069 ns and +0.025 ns: 0.014
+  ns less setup and 0.043 ns more hold. Its window is 1.64 ns wide at the
+  slow corner after the 3 ns uncertainty, and the pad alone takes 0.82 ns
+  there. The repair round places its hold delay on placement estimates,
+  and in R20 the routed wires then left 0.19 ns of slow-corner hold
+  missing on `u_spi.address_q[0]`, which the last rounds could not repair
+  within their 0.02 ns setup margin.
+- In R19 the fanout cones of `tdm_fsync` and `tdm_sdata` hold four and one
+  hold delay cells (`sg13g2_dlygate4sd3_1`) before their registers, and the
+  repair round puts two buffers (0.18 ns) at the functional input of the
+  tdm_bclk multiplexer for the TDM input setup. They stay in the layout.
 - In R10 the round's balance buffers came out slower once routed than the
   round had measured them, which was not traced. On R15's layout the
   opposite was traced: the placement estimate of the nets that the balance
@@ -100,14 +111,15 @@ included.
   copy against +0.137 ns with the platform's. The clock tree figures above
   come from the kit's copy; sign-off's own clock checks pass on the
   platform's.
-- `runs/signoff.csv` holds R17's setup slack, hold slack and count of
-  excepted endpoints and R11's other figures, which R18 met within 2%.
+- `runs/signoff.csv` holds R19's power and count of excepted endpoints,
+  R17's setup and hold slack and R11's other figures, which R19 met within
+  2%.
 
 ## Release 1.1
 
 Release 1.1 is commit 35ce9b0, tagged v1.1. Its design (RTL, constraints,
 flow and sign-off configuration) is that of commit 5a15220, which run R7
-built and judged. The commits since then, with runs R8 to R18, are not
+built and judged. The commits since then, with runs R8 to R20, are not
 released. The chip is **not signed off**: the release carries the misses
 that its README and `signoff/pending` list. `make handoff` built the
 hand-off views from R7's database for the release, and again from R12's
