@@ -1024,7 +1024,7 @@ feed. The grid is listed below.
 ====================  ===========  ==========  ==========  =============================
 Layer                 Use          Width (um)  Pitch (um)  Connects to
 ====================  ===========  ==========  ==========  =============================
-TopMetal1, TopMetal2  core ring    10.0                    pad ring, with 3.0 um spacing
+TopMetal1, TopMetal2  core ring    10.0                    pad ring, with 5.0 um spacing
 TopMetal1, TopMetal2  stripes      5.0         75.6        each other and Metal1
 Metal1                cell rails   0.44        7.56        TopMetal1
 Metal5                SRAM straps  3.0         24.0        SRAM Metal4 pins, TopMetal1

@@ -24,9 +24,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # The ring on TopMetal1 and TopMetal2 joins the vdd and vss rails of the pad
-# ring, which the core supply pads feed.
+# ring, which the core supply pads feed. Its two 10 um lines run side by side
+# around the core, and the kit's rule TM2.bR wants 5 um between TopMetal2
+# lines over 5 um wide on a parallel run of more than 50 um.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 \
   -followpins -extend_to_core_ring
