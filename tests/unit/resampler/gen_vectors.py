@@ -234,6 +234,22 @@ device.load([0x7FFFF7FF] * resampler.ENTRIES, 2047, FILL)
 for phase, fraction in ((0, 0), (63, 4095), (32, 2048)):
     device.request(device.lagged(64), phase, fraction)
 
+# sums on half an output LSB: with every sample an odd multiple of 2^18, a
+# channel's exact sum lies there whenever its coefficients add up to an odd
+# number, so an accumulator that starts one off rounds the other way
+device.load(words, edge, IMAGE_FILE)
+for index in range(256):
+    device.write(index, [(2 * generator.randrange(-16, 16) + 1) << 18 for _ in range(4)])
+halfway = 0
+for phase in range(64):
+    index = device.lagged(64)
+    device.request(index, phase, 0)
+    for history in device.histories:
+        total = resampler.accumulate(history, index, phase, 0, device.image, device.edge_slope)
+        halfway += resampler.round_result(total) != resampler.round_result(total - 1)
+if halfway < 32:
+    sys.exit(f"only {halfway} results lie on half an output LSB")
+
 record(END, word=device.computed, entry=device.window_errors & 0xFFF, payload=device.underruns)
 
 with open(OUTPUT, "w") as output:
@@ -243,4 +259,5 @@ with open(OUTPUT, "w") as output:
 
 requests = sum(1 for value in records if value >> 156 == REQUEST)
 print(f"wrote {OUTPUT.relative_to(ROOT)}: {len(records)} records, {requests} requests, "
-      f"{device.computed} computed, {device.window_errors} window errors, {device.underruns} underruns")
+      f"{device.computed} computed, {device.window_errors} window errors, {device.underruns} underruns, "
+      f"{halfway} results on half an output LSB")
