@@ -1030,8 +1030,10 @@ Metal1                cell rails   0.44        7.56        TopMetal1
 Metal5                SRAM straps  3.0         24.0        SRAM Metal4 pins, TopMetal1
 ====================  ===========  ==========  ==========  =============================
 
-The Metal5 straps cross the Metal4 supply pins of each SRAM (VDD!, VDDARRAY!
-and VSS!), which run across the macro.
+The two ring lines are 5.0 um apart, because the kit's rule TM2.bR asks
+for 5 um of space beside a TopMetal2 line wider than 5 um over a parallel
+run of more than 50 um. The Metal5 straps cross the Metal4 supply pins of
+each SRAM (VDD!, VDDARRAY! and VSS!), which run across the macro.
 
 The static IR drop must stay within 3% on each rail, which is 36 mV at
 1.2 V. The chip is one flat level, so the whole budget belongs to it. A

@@ -62,6 +62,7 @@ P8    (tree)   4         placement    -2.53      -817.7    -0.24     n/r    n/r 
 R19   5e5676b  4         sign-off     +0.055     0         +0.040    0      0         1,040,448     48,902
 R20   141385b  4         ECO round    +0.182     0         -0.190    0      n/r       n/r           48,902
 R21   54a3594  4         sign-off     +0.055     0         +0.040    0      0         1,040,448     48,902
+R22   a6f725a  4         ECO round    +0.176     0         -0.019    0      0         n/r           48,902
 ====  =======  ========  ===========  =========  ========  ========  =====  ========  ============  ======
 
 n/r: not reached by that run. P1 ran on a working tree between commits
@@ -171,7 +172,12 @@ with the hold miss at the slow corner. R21 is ``make signoff`` in R19's
 clone, brought to commit 54a3594, which renewed two figures of
 ``runs/signoff.csv`` and ``signoff/pending``; no flow stage was redone,
 and R21 made the GDS again and ran sign-off and the project checks on
-R19's layout, so its figures are R19's.
+R19's layout, so its figures are R19's. R22 is ``make signoff`` from a
+clone of a6f725a, which spaces the core ring 5.0 um apart, into an empty
+build folder (``runs/r22_signoff.rst``). It was stopped in the last
+rounds of its repair round, before the GDS, because its sign-off could not
+finish in the time left for it; its figures are the round's own after its
+second routing.
 
 The RTL is frozen at commit ad1a7b2, the RTL of runs R1 and R2. A later
 RTL change needs a reason from a report, a review finding or a failing

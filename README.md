@@ -12,30 +12,50 @@ level with 64 pads, eight SRAM macros and a 115 MHz core clock.
 
 ## Status
 
-The design is **not signed off**. The layout is that of run R19
-(`runs/r19_signoff.rst`), a `make signoff` of commit 5e5676b from a clone
-into an empty build folder, every stage rebuilt. R19's verdict was SIGNOFF
-FAIL on `record` alone, whose power and count of excepted endpoints the new
-placement had moved: 26 checks passed, among them DRC, LVS, IR drop,
-equivalence, gate-level simulation with the memory test, crossings, clocks,
-slack in every mode and corner and the goals, and routing and electrical
-failed only on their listed rows. Of the project checks, six passed,
-`make floorplan-final` among them, and `make clock-trees` missed the
-core_clk insertion budget. R21 ran `make signoff` again in R19's clone,
-brought to commit 54a3594, which renews those two figures in
-`runs/signoff.csv` from R19's layout (`signoff run --record`) and lists the
-insertion miss in `signoff/pending`. No flow stage was redone: R21 made the
-GDS with seal ring and fill again and ran sign-off and the project checks
-on R19's layout. Its verdict was SIGNOFF OPEN, which is not signed off:
-27 checks passed, `record` among them, and routing and electrical failed
-only on their listed rows. Of the project checks, six passed and `make
-clock-trees` missed on its listed row, so `make signoff` ended without an
-error.
-The commits after 5e5676b leave every input of the flow stages as it was
-in R19: a tree-stage change that run R20 tried was reverted, and the rest
-are documents, records and `signoff/pending`. `make handoff` built the
-hand-off views from R19's layout and read them back: 98 checks passed and
-none failed (`doc/integration.rst`, section 6).
+The design is **not signed off**. The last layout that ran through sign-off
+is that of run R19 (`runs/r19_signoff.rst`), a `make signoff` of commit
+5e5676b from a clone into an empty build folder, every stage rebuilt. R21
+ran `make signoff` again on R19's layout at commit 54a3594, which renews
+two figures of `runs/signoff.csv` and lists the core_clk insertion miss in
+`signoff/pending`. Its verdict was SIGNOFF OPEN, which is not signed off:
+27 checks passed, among them DRC, LVS, IR drop, equivalence, gate-level
+simulation with the memory test, crossings, clocks, slack in every mode
+and corner, the goals and `record`, and routing and electrical failed only
+on their listed rows. Of the project checks, six passed and `make
+clock-trees` missed on its listed row. `make handoff` built the hand-off
+views from R19's layout and read them back: 98 checks passed and none
+failed (`doc/integration.rst`, section 6).
+
+R19's layout breaks the kit's rule TM2.bR on the core ring, which sign-off
+does not show (known issues below). Commit a6f725a spaces the ring's two
+lines 5.0 um apart. Run R22, a `make signoff` of that commit from a clone
+into an empty build folder, had routed with no overflow and no router
+violation and was in the last rounds of its repair round when this README
+was written, so its GDS and sign-off had not run (`runs/r22_signoff.rst`). On a
+filled GDS made from R22's routed database, which the repair round does
+not change on TopMetal2, no TopMetal2 pair is closer than 5.0 um over a
+run of more than 50 um. Until a layout of a6f725a or later runs through
+sign-off, the figures below are R19's and the ring spacing of the
+delivered layout is 3.0 um.
+
+The resampler unit bench (`tests/unit/resampler`) also checks results
+whose exact sum lies on half an output LSB, from commit 35fa4e5 on. The
+top-level bench's random and tone inputs reach that case in about one
+result in 2^19, so a lane whose accumulator starts one LSB off on the
+first tap passed every test before. It now fails the unit bench at four
+and eight lanes.
+
+### Known issues
+
+- `asrc_chip:drc:rule/TM2.bR`: 2 markers on R19's GDS, at (1295.52,
+  377.12) and (1295.52, 2215.96), where the core ring's two 10 um
+  TopMetal2 lines run 3.0 um apart along the south and north core edges
+  against the 5.0 um that the rule asks for. Sign-off's DRC passed on that
+  GDS: the kit's deck checks the rule as a separation between TopMetal2
+  and its parts wider than 5 um, which on a two-line probe reports a wide
+  line beside a narrow one but not two wide lines. The flow spaces the
+  ring 5.0 um from commit a6f725a on; no layout with that ring has run
+  through sign-off yet.
 
 The table compares the targets with what R19 measured, bench figures
 included.
@@ -60,7 +80,7 @@ included.
 | cells | about 32,000 | 48,902 logic cells (specification section 8.1.1 gives them by unit at RTL freeze) | R19 size | over the estimate |
 | routing | Metal1 to Metal5, no overflow, no DRC | 0 overflow, 0 router violations, 3.21 m of wire | R19 routing | met but for the pads' TopMetal2 pins (tool row) |
 | IR drop | at most 3% per rail | 0.28% on VDD, 0.24% on VSS at 40.5 mW (workload) | R19 ir, power | met |
-| DRC, LVS | kit decks, no waiver | DRC clean with the main, extra and density rules (the 823 Pad.fR markers where a bond pad meets its I/O cell lie inside the pad black boxes and are not counted); LVS 24 of 24 | R19 drc, lvs | met |
+| DRC, LVS | kit decks, no waiver | DRC clean with the main, extra and density rules (the 823 Pad.fR markers where a bond pad meets its I/O cell lie inside the pad black boxes and are not counted); LVS 24 of 24; TopMetal2 rule TM2.bR broken twice on the core ring, which the deck does not show | R19 drc, lvs | open (TM2.bR, known issues) |
 | seal ring, fill | kit seal ring, density rules | seal ring at the die edge; density deck passes on the filled GDS | R19 drc, `make density` | met |
 | electrical | Liberty slew, capacitance and fanout limits | no pin over slew; over capacitance only the 32 element ports and 9 pads at the board load | R19 electrical | open (board load) |
 | coverage | 90% lines and branches | 97.3% lines, 95.8% branches | R19 coverage | met |
