@@ -72,14 +72,15 @@ run by hand and is not one of the project's checks.
 Commit 35fa4e5 adds requests whose exact sum lies on half an output LSB
 to the resampler unit bench (``tests/unit/resampler``). A lane that starts
 its accumulator from all ones instead of zero on the first tap
-(``rtl/mac_lane.sv``) passed every test before. Its result is one LSB of
-the 51-bit sum low, which the rounding at bit 19 hides unless the sum lies
-exactly on half an output LSB, about one result in 2\ :sup:`19` for the
-random and tone inputs of the top-level bench. The new requests use a
-history of odd multiples of 2\ :sup:`18` on every channel and all 64 phases
-at f = 0, which puts 144 of the 256 results there. With that mutant the
-unit bench fails at four lanes (38 errors), at eight lanes and in Icarus,
-and without it the bench passes.
+(``rtl/mac_lane.sv``) passed every test before. Its 51-bit sum is then one
+LSB low, which the rounding at bit 19 hides unless the exact sum lies on
+half an output LSB, about one result in 2\ :sup:`19` for the random and
+tone inputs of the top-level bench. The new requests use a history of odd
+multiples of 2\ :sup:`18` on every channel and all 64 phases at f = 0,
+which puts 144 of the 256 results there. The generator stops when fewer
+than 32 lie there, as it does (0) with a history of multiples of
+2\ :sup:`19`. With that mutant the unit bench fails at four lanes (38
+errors), at eight lanes and in Icarus, and without it the bench passes.
 
 5 State and what was not run
 ============================
