@@ -29,21 +29,19 @@ failed (`doc/integration.rst`, section 6).
 R19's layout breaks the kit's rule TM2.bR on the core ring, which sign-off
 does not show (known issues below). Commit a6f725a spaces the ring's two
 lines 5.0 um apart. Run R22, a `make signoff` of that commit from a clone
-into an empty build folder, had routed with no overflow and no router
-violation and was in the last rounds of its repair round when this README
-was written, so its GDS and sign-off had not run (`runs/r22_signoff.rst`). On a
-filled GDS made from R22's routed database, which the repair round does
+into an empty build folder, routed with no overflow and no router
+violation and was stopped in the last rounds of its repair round, before
+its GDS and sign-off (`runs/r22_signoff.rst`). On a filled GDS made from R22's routed database, which the repair round does
 not change on TopMetal2, no TopMetal2 pair is closer than 5.0 um over a
 run of more than 50 um. Until a layout of a6f725a or later runs through
 sign-off, the figures below are R19's and the ring spacing of the
 delivered layout is 3.0 um.
 
-The resampler unit bench (`tests/unit/resampler`) also checks results
-whose exact sum lies on half an output LSB, from commit 35fa4e5 on. The
-top-level bench's random and tone inputs reach that case in about one
-result in 2^19, so a lane whose accumulator starts one LSB off on the
-first tap passed every test before. It now fails the unit bench at four
-and eight lanes.
+The resampler unit bench (`tests/unit/resampler`) checks results whose
+exact sum lies on half an output LSB. The top-level bench's random and
+tone inputs reach that case in about one result in 2^19, so a lane whose
+accumulator starts one LSB off on the first tap is caught by the unit
+bench alone, at four and eight lanes.
 
 ### Known issues
 
