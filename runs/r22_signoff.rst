@@ -82,8 +82,8 @@ than 32 lie there, as it does (0) with a history of multiples of
 2\ :sup:`19`. With that mutant the unit bench fails at four lanes (38
 errors), at eight lanes and in Icarus, and without it the bench passes.
 
-5 State and what was not run
-============================
+5 The round's end and what was not run
+======================================
 
 R22's repair round balanced the core_clk tree on the extracted wires in
 its last rounds and repaired hold there. The round's own figures after its
@@ -94,21 +94,34 @@ second routing, the first of the last rounds, were:
    eco after  slow setup   0.176 tns    0.000 hold   0.083 tns   0.000 slew 0+69    cap 0+69    fanout 19+0
    eco after  fast setup   1.278 tns    0.000 hold  -0.019 tns  -0.031 slew 0+69    cap 0+69    fanout 19+0
    eco register spread core_clk 0.389 ns, window 0.300 ns
-   eco balance core_clk latest 3.537 ns, target 3.237 ns, 12 subtrees delayed with 12 buffers
 
-R22 was stopped in the second of its last rounds, before the final
-database, the GDS, sign-off and the project checks, because its sign-off
-could not finish in the time left for it. The round's latest core_clk
-register (3.54 ns) lies above R19's final 3.067 ns; why was not traced.
-No layout with the 5.0 um ring has run through sign-off, so
-the design's figures stay R19's and the README lists TM2.bR as a known
-issue of R19's layout.
+The second of the last rounds stopped the run. After its balance, setup
+repair and hold repair (4 hold buffers, the last endpoint
+``u_spi.address_q[0]``), the legalizer moved 22 cells, one of them by
+152.6 um, and the incremental global route of the changed nets ended with
+congestion:
+
+.. code-block:: text
+
+   eco balance core_clk latest 3.537 ns, target 3.237 ns, 12 subtrees delayed with 12 buffers
+   eco last repair 2: setup -0.008 ns after the balance, repaired to 0.202 ns
+   eco last repair 2: hold -0.104 ns, repaired to 0.018 ns on the extracted wires
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Error: eco.tcl, 966 GRT-0116
+
+``make signoff`` ended there with an error, before the final database,
+the GDS, sign-off and the project checks. Which cell moved 152.6 um, and
+where the congestion lay, was not traced, and no congestion report was
+written. The round's latest core_clk register (3.54 ns) also lies above
+R19's final 3.067 ns; why was not traced either. No layout with the
+5.0 um ring has run through sign-off, so the design's figures stay R19's
+and the README lists TM2.bR as a known issue of R19's layout.
 
 The table compares R19 with R22 where R22 has a figure.
 
-==================================  ============  ==========================
+==================================  ============  ===========================
 Figure                              R19           R22
-==================================  ============  ==========================
+==================================  ============  ===========================
 core ring spacing                   3.0 um        5.0 um
 TopMetal2 pairs under 5.0 um        2 (TM2.bR)    0 (routed database, filled)
 ``unit_centre`` at placement        62.6%         62.6%
@@ -117,4 +130,5 @@ router violations                   0             0
 first balance, core_clk             620 buffers   650 buffers
 worst setup, slow                   +0.055 ns     +0.176 ns (round, not final)
 worst hold, fast                    +0.040 ns     -0.019 ns (round, not final)
-==================================  ============  ==========================
+repair round                        ended         stopped (GRT-0116)
+==================================  ============  ===========================

@@ -174,10 +174,10 @@ clone, brought to commit 54a3594, which renewed two figures of
 and R21 made the GDS again and ran sign-off and the project checks on
 R19's layout, so its figures are R19's. R22 is ``make signoff`` from a
 clone of a6f725a, which spaces the core ring 5.0 um apart, into an empty
-build folder (``runs/r22_signoff.rst``). It was stopped in the last
-rounds of its repair round, before the GDS, because its sign-off could not
-finish in the time left for it; its figures are the round's own after its
-second routing.
+build folder (``runs/r22_signoff.rst``). It stopped in the second of
+the last rounds of its repair round, where the incremental global route
+ended with congestion (GRT-0116), before the GDS; its figures are the
+round's own after its second routing.
 
 The RTL is frozen at commit ad1a7b2, the RTL of runs R1 and R2. A later
 RTL change needs a reason from a report, a review finding or a failing

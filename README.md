@@ -30,8 +30,10 @@ R19's layout breaks the kit's rule TM2.bR on the core ring, which sign-off
 does not show (known issues below). Commit a6f725a spaces the ring's two
 lines 5.0 um apart. Run R22, a `make signoff` of that commit from a clone
 into an empty build folder, routed with no overflow and no router
-violation and was stopped in the last rounds of its repair round, before
-its GDS and sign-off (`runs/r22_signoff.rst`). On a filled GDS made from R22's routed database, which the repair round does
+violation, and then stopped with an error in the last rounds of its repair
+round, where an incremental global route ended with congestion (GRT-0116),
+before its GDS and sign-off (`runs/r22_signoff.rst`). The cause was not
+traced. On a filled GDS made from R22's routed database, which the repair round does
 not change on TopMetal2, no TopMetal2 pair is closer than 5.0 um over a
 run of more than 50 um. Until a layout of a6f725a or later runs through
 sign-off, the figures below are R19's and the ring spacing of the
