@@ -64,7 +64,8 @@ outside the run's build folder. A KLayout space check of TopMetal2 at
 one side bounds a part wider than 5 um, found none on that GDS, on the
 drawing layer alone and with the fill added. The same check gives the
 3.0 um pair on the two-line probe above and none at 5.0 um. The check was
-run by hand and is not one of the project's checks.
+a one-off KLayout script outside the repository and is not one of the
+project's checks.
 
 4 Resampler unit bench
 ======================
