@@ -10,7 +10,8 @@ SIGNOFF  = signoff run $(CONFIG) -j $(THREADS)
 include flow/flow.mk
 
 .PHONY: test unit bench vectors early ci signoff picture picture-route eco gds handoff \
-        scan-shift reset-xcheck clock-trees grid-current floorplan-final density sram-capture
+        scan-shift reset-xcheck clock-trees grid-current floorplan-final density sram-capture \
+        tm2-space
 
 # ------------------------------------------------------------------------------
 # Tests
@@ -24,6 +25,7 @@ unit:
 	bash tests/unit/mbist/run.sh
 	bash tests/unit/control/run.sh
 	bash tests/unit/interface/run.sh
+	bash tests/unit/layout/run.sh
 
 # The goals are judged by make signoff, because the die area among them
 # needs the layout.
@@ -144,11 +146,17 @@ density:
 sram-capture:
 	openroad -exit -no_splash -python scripts/sram_capture_check.py $(FINAL_RESULTS)/6_final.odb
 
+# The kit's rule TM2.bR between two lines wider than 5 um, which the kit's
+# deck does not report, on the GDS with seal ring and fill
+tm2-space:
+	$(PYTHON_EXE) scripts/check_tm2_space.py $(FINAL_GDS)
+
 floorplan-final:
 	openroad -exit -no_splash -python scripts/check_floorplan.py \
 	  $(FLOW_RESULTS)/2_floorplan.odb $(FINAL_RESULTS)/6_final.odb
 
-OWN_CHECKS = scan-shift reset-xcheck clock-trees grid-current floorplan-final density sram-capture
+OWN_CHECKS = scan-shift reset-xcheck clock-trees grid-current floorplan-final density sram-capture \
+             tm2-space
 
 # ------------------------------------------------------------------------------
 # Layout picture of the finished chip

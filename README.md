@@ -33,11 +33,13 @@ into an empty build folder, routed with no overflow and no router
 violation, and then stopped with an error in the last rounds of its repair
 round, where an incremental global route ended with congestion (GRT-0116),
 before its GDS and sign-off (`runs/r22_signoff.rst`). The cause was not
-traced. On a filled GDS made from R22's routed database, which the repair round does
-not change on TopMetal2, no TopMetal2 pair is closer than 5.0 um over a
-run of more than 50 um. Until a layout of a6f725a or later runs through
-sign-off, the figures below are R19's and the ring spacing of the
-delivered layout is 3.0 um.
+traced. The project check `make tm2-space` (`scripts/check_tm2_space.py`),
+which `make signoff` runs on the filled GDS, measures the rule where the
+deck does not: it reports R19's two markers on a GDS of R19's floorplan
+and ring, and none on a filled GDS made from R22's routed database, which
+the repair round does not change on TopMetal2. Until a layout of a6f725a
+or later runs through sign-off, the figures below are R19's and the ring
+spacing of the delivered layout is 3.0 um.
 
 The resampler unit bench (`tests/unit/resampler`) checks results whose
 exact sum lies on half an output LSB. The top-level bench's random and
@@ -53,9 +55,10 @@ bench alone, at four and eight lanes.
   against the 5.0 um that the rule asks for. Sign-off's DRC passed on that
   GDS: the kit's deck checks the rule as a separation between TopMetal2
   and its parts wider than 5 um, which on a two-line probe reports a wide
-  line beside a narrow one but not two wide lines. The flow spaces the
-  ring 5.0 um from commit a6f725a on; no layout with that ring has run
-  through sign-off yet.
+  line beside a narrow one but not two wide lines. `make tm2-space`
+  reports both markers, at these places, on a GDS of R19's floorplan and
+  ring. The flow spaces the ring 5.0 um from commit a6f725a on; no layout
+  with that ring has run through sign-off yet.
 
 The table compares the targets with what R19 measured, bench figures
 included.
@@ -177,6 +180,7 @@ written in their commit message.
 | `make grid-current` | current in every grid segment and via against the technology LEF's DC limits |
 | `make density` | the kit's density deck on the filled GDS |
 | `make sram-capture` | every SRAM read data pin reaches a flop through no logic gate |
+| `make tm2-space` | the kit's rule TM2.bR between two TopMetal2 lines wider than 5 um, which the kit's deck does not report, on the filled GDS |
 | `make picture` | placed picture coloured by unit (`runs/layout_place.png`) |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF per corner and SDC per mode in build/handoff, read back in KLayout and OpenSTA |
 
@@ -201,7 +205,7 @@ package is missing.
 | rtl/ | SystemVerilog, one module per file |
 | model/ | coefficient generator and bit-exact Python models |
 | tb/ | top-level self-checking bench |
-| tests/unit/ | unit benches against the models |
+| tests/unit/ | unit benches against the models, and drawn cases for the layout check `scripts/check_tm2_space.py` (`tests/unit/layout`) |
 | tests/cases/ | generated vectors and coefficient image, with their generators |
 | constraints/ | the SDC, one file read with the mode |
 | flow/ | ORFS configuration, pad order, floorplan, power grid and scan hooks |
