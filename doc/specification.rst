@@ -845,26 +845,38 @@ branch and costs insertion delay.
 The tree stage then corrects the builder's result in the following order
 (``flow/post_cts.tcl`` and ``flow/clock_sinks.tcl``):
 
-1. The functional input of each clock multiplexer is taken from the
+1. Each clock pad's output gets a buffer beside the pad, which drives the
+   wire to the tree's root. The builder puts each root at the centre of its
+   sinks, 1.0 to 1.4 mm from the pads on the west edge, and leaves that
+   wire to the pad, whose weak output gave the core_clk root buffers a
+   0.70 ns edge at the slow corner.
+2. Each clock gate that the builder hung on a leaf of the SRAM tree moves to
+   the net above that leaf, with a buffer of its own beside the gate. The
+   builder counts the gates' clock inputs among the macro sinks and
+   clusters them with SRAM clock pins, so that their leaf buffers stood by
+   the macros, up to 549 um from the gates. On run R22's tree lane 3's
+   registers came 0.36 ns after the mean of the registers without a gate,
+   at the slow corner on the placement estimate.
+3. The functional input of each clock multiplexer is taken from the
    earliest buffer on its branch that lies no more than 100 um farther from
    it than its own driver. For a branch of two sinks the builder puts the
    root buffer midway between them, and the multiplexer input otherwise runs
    there and back.
-2. The test inputs of the tdm_bclk and spi_sclk multiplexers are taken from
+4. The test inputs of the tdm_bclk and spi_sclk multiplexers are taken from
    the first buffer after the core_clk pad, within 600 um. The builder hangs
    them on leaves of the core_clk SRAM tree. From the first buffer, the
    registers that sample the TDM and SPI data inputs are clocked in test
    mode no later than through their own pads, so the tester's 1 ns input
    hold needs no delay cells on paths whose functional setup window is
    4.345 ns (section 9.1).
-3. Every clock net with more than eight loads is split into groups of at
+5. Every clock net with more than eight loads is split into groups of at
    most eight by location, each behind a buffer at its centre, so that the
    kit's fanout limit of 8 holds on every clock net.
-4. Every clock pin of a multiplexer, clock gate, latch or register that lies
+6. Every clock pin of a multiplexer, clock gate, latch or register that lies
    more than 600 um from its driver gets a buffer every 400 um on the way,
    because the builder leaves the last wire of a branch uncut. A buffer
    every 200 um is slower than the wire that it cuts.
-5. Every register clock pin whose estimated edge is over 0.12 ns at the slow
+7. Every register clock pin whose estimated edge is over 0.12 ns at the slow
    corner gets a buffer of its own, because the builder leaves some
    registers on upper levels of its trees. The SRAM clock pins, functional
    and BIST, and the clock gate inputs are left to the repair round, which

@@ -218,6 +218,91 @@ proc shorten_mux_inputs {slack test_clocks test_slack} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock pads
+# ------------------------------------------------------------------------------
+
+# The tree builder puts each tree's root buffer at the centre of its sinks,
+# and leaves the wire from the clock pad to it unbuffered. The four clock
+# pads stand on the west edge, 1.0 to 1.4 mm from their roots. On run R22's
+# tree the core_clk pad drove 0.27 pF, its two root buffers and the wire to
+# them, with a 0.70 ns edge at the slow corner, and the pad and the root
+# buffer took 0.98 ns together. A buffer beside the pad's output takes every
+# load of it but other pads; on R22's placement it brought the latest
+# core_clk register 0.12 ns earlier on the placement estimate. The wire
+# itself is left whole, since a buffer every 200 um is slower than the wire
+# that it cuts (see the long clock wires below).
+proc buffer_clock_pads {name} {
+  set count 0
+  foreach item [clock_nets] {
+    lassign $item driver loads
+    if {![string match sg13g2_IOPad* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+    set loads [lmap load $loads {
+      if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $load] ref_name]]} continue
+      set load
+    }]
+    if {[llength $loads] == 0} continue
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [pin_location $driver] \
+      -buffer_name ${name}_$count -net_name ${name}_net_$count
+    incr count
+  }
+  return $count
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates on SRAM leaves
+# ------------------------------------------------------------------------------
+
+# The tree builder counts the clock inputs of clock gates and multiplexers
+# among the macro sinks: on R22's placement the core_clk tree for macros
+# took 33 sinks, the 24 SRAM clock pins, the five gates and four
+# multiplexer inputs, and clustered them in groups of up to four within
+# 1569 um. Each gate so shared a leaf with SRAM clock pins, and the leaf
+# buffer stood by the macros, 153 to 549 um from the gate. Lane 3's branch
+# then reached its registers at 2.86 to 2.90 ns at the slow corner, against
+# 2.35 to 2.72 ns for the registers without a gate, and the repair round's
+# balance, which can only delay the early subtrees, lifted the whole tree
+# towards that branch. A cluster diameter of 60 um for the macro sinks hung
+# the gates on upper tree nets with 112 to 385 um of wire and moved the
+# latest register by 0.05 ns only. Each gate on a leaf that drives an SRAM
+# clock pin therefore moves to the net above that leaf, with a buffer of
+# its own beside it, which keeps its number of stages. On R22's placement
+# the latest core_clk register came 0.16 ns earlier with it and the
+# register skew fell from 0.55 to 0.40 ns, on the placement estimate.
+proc gates_off_sram_leaves {name} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    if {$leaf eq "NULL"} continue
+    set driver [output_iterm $leaf]
+    if {$driver eq ""} continue
+    set input [buffer_input [$driver getInst]]
+    if {$input eq "" || [$input getNet] eq "NULL"} continue
+    set sram 0
+    foreach iterm [$leaf getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set sram 1
+      }
+    }
+    if {!$sram} continue
+    utl::report "Clock gate [$inst getName]: CLK moved from [$leaf getName] to [[$input getNet] getName]"
+    $clock_pin disconnect
+    $clock_pin connect [$input getNet]
+    lappend moved $clock_pin
+  }
+
+  estimate_parasitics -placement
+  set count 0
+  foreach clock_pin $moved {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [sta_pin $clock_pin]] \
+      -location [iterm_location $clock_pin] -buffer_name ${name}_$count -net_name ${name}_net_$count
+    incr count
+  }
+  return $count
+}
+
+# ------------------------------------------------------------------------------
 # Long clock wires
 # ------------------------------------------------------------------------------
 

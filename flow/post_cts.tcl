@@ -8,10 +8,16 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/asrc_chip.sdc
 
 # ------------------------------------------------------------------------------
-# Multiplexer inputs, wide nets, long wires and slow clock pins
+# Clock pads, clock gates, multiplexer inputs, wide nets, long wires and slow
+# clock pins
 # ------------------------------------------------------------------------------
 
 source $::env(PROJECT_ROOT)/flow/clock_sinks.tcl
+set pad_count [buffer_clock_pads clock_pad]
+utl::report "Clock pads: $pad_count buffers beside clock pads"
+set gate_count [gates_off_sram_leaves clock_gate_feed]
+utl::report "Clock gates: $gate_count moved off SRAM leaves"
+
 set mux_count [shorten_mux_inputs 100 {tdm_bclk spi_sclk} 600]
 utl::report "Clock multiplexers: $mux_count inputs moved up their branch"
 
