@@ -863,8 +863,10 @@ The tree stage then corrects the builder's result in the following order
    root buffer midway between them, and the multiplexer input otherwise runs
    there and back.
 4. The test inputs of the tdm_bclk and spi_sclk multiplexers are taken from
-   the first buffer after the core_clk pad, within 600 um. The builder hangs
-   them on leaves of the core_clk SRAM tree. From the first buffer, the
+   the earliest buffer on their core_clk branch that lies no more than
+   600 um farther from them than their own driver, which on the layouts of
+   runs R22 and E10 is the root buffer of the SRAM tree. The builder hangs
+   them on leaves of the core_clk SRAM tree. From the root buffer, the
    registers that sample the TDM and SPI data inputs are clocked in test
    mode no later than through their own pads, so the tester's 1 ns input
    hold needs no delay cells on paths whose functional setup window is
@@ -884,7 +886,11 @@ The tree stage then corrects the builder's result in the following order
    clock pin delays a clock that must lead the registers.
 
 Routing moves the trees apart again, so the repair round on the routed
-database (``flow/eco.tcl``) balances each tree on the extracted wires. It
+database (``flow/eco.tcl``) balances each tree on the extracted wires.
+Before it does, it takes the tree builder's non-default rule off the root
+and trunk nets: the global router stopped on one of them in run E10
+(GRT-0183), so the nets that the round reroutes take the default rule,
+and the routed wires keep the spacing that they were routed with. It
 delays every subtree whose earliest register is more than a window before
 the clock's latest register with buffers ahead of it, as long as the
 subtree's own latest register keeps 0.15 ns of room, about one buffer on a

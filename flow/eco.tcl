@@ -40,6 +40,20 @@ read_sdc $::env(PROJECT_ROOT)/constraints/asrc_chip.sdc
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
+# The tree builder gives its root and trunk nets a non-default rule. In run
+# E10 the round's incremental global route stopped on one of them
+# (GRT-0183, heap underflow in 3D maze routing, clknet_0_core_clk_in). The
+# rule is taken off every net: routed wires keep the spacing they were
+# routed with, and the nets that the round reroutes take the default rule.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "eco non-default rules taken off $ndr_nets nets"
+
 # No new buf_1. In run R7 the round put one on a 1.1 mm coefficient engine
 # net, whose routed wire came out longer than its estimate and left it at
 # 0.35 pF against the cell's 0.30 pF.

@@ -111,10 +111,11 @@ congestion:
    Error: eco.tcl, 966 GRT-0116
 
 ``make signoff`` ended there with an error, before the final database,
-the GDS, sign-off and the project checks. Which cell moved 152.6 um, and
-where the congestion lay, was not traced, and no congestion report was
-written. The round's latest core_clk register (3.54 ns) also lies above
-R19's final 3.067 ns; why was not traced either. No layout with the
+the GDS, sign-off and the project checks. No congestion report was
+written. Run E9 later repeated the round and traced the moved cell, the
+overflow and the round's late core_clk registers (3.54 ns against R19's
+final 3.067 ns) as far as ``runs/e10_tree_stage.rst`` (section 4) gives
+them. No layout with the
 5.0 um ring has run through sign-off, so the design's figures stay R19's
 and the README lists TM2.bR as a known issue of R19's layout.
 

@@ -63,6 +63,11 @@ R19   5e5676b  4         sign-off     +0.055     0         +0.040    0      0   
 R20   141385b  4         ECO round    +0.182     0         -0.190    0      n/r       n/r           48,902
 R21   54a3594  4         sign-off     +0.055     0         +0.040    0      0         1,040,448     48,902
 R22   a6f725a  4         ECO round    +0.176     0         -0.019    0      0         n/r           48,902
+T3    (tree)   4         clock tree   n/r        n/r       n/r       n/r    n/r       n/r           48,902
+E9    a6f725a  4         ECO round    +0.176     0         -0.020    0      0         n/r           48,902
+E10   792467a  4         ECO round    -0.182     -0.92     -0.104    0      0         n/r           48,902
+E11   (tree)   4         ECO round    -0.052     -0.05     -0.183    n/r    n/r       n/r           48,902
+E12   (tree)   4         ECO round    +0.106     0         -0.030    0      0         n/r           48,902
 ====  =======  ========  ===========  =========  ========  ========  =====  ========  ============  ======
 
 n/r: not reached by that run. P1 ran on a working tree between commits
@@ -178,6 +183,21 @@ build folder (``runs/r22_signoff.rst``). It stopped in the second of
 the last rounds of its repair round, where the incremental global route
 ended with congestion (GRT-0116), before the GDS; its figures are the
 round's own after its second routing.
+
+T3 and E9 to E12 start from R22's databases (``runs/e10_tree_stage.rst``).
+T3 ran the tree stage alone on R22's placed database with trial changes,
+and is judged by the clock tree figures of that record. E9 ran R22's
+repair round again on its routed database, with reports added around its
+last rounds, and stopped where R22 did; its figures are the round's own
+after its second routing. E10 ran commit 792467a's tree stage on R22's
+placed database, routed it at 7 threads and ran the repair round, which
+stopped with GRT-0183 in its first global route; its figures are the
+round's own before repair, on the routed database. E11 ran E10's round up
+to its first report with a trial change to the balance; its figures are
+that report's, on estimates for the nets that the round changed. E12 is
+E10's round again with the tree builder's non-default rules taken off at
+its start, as ``flow/eco.tcl`` now does; its figures are the round's own
+after its second routing, the first of its last rounds.
 
 The RTL is frozen at commit ad1a7b2, the RTL of runs R1 and R2. A later
 RTL change needs a reason from a report, a review finding or a failing

@@ -32,12 +32,14 @@ lines 5.0 um apart. Run R22, a `make signoff` of that commit from a clone
 into an empty build folder, routed with no overflow and no router
 violation, and then stopped with an error in the last rounds of its repair
 round, where an incremental global route ended with congestion (GRT-0116),
-before its GDS and sign-off (`runs/r22_signoff.rst`). The cause was not
-traced. The project check `make tm2-space` (`scripts/check_tm2_space.py`),
-which `make signoff` runs on the filled GDS, measures the rule where the
-deck does not: it reports R19's two markers on a GDS of R19's floorplan
-and ring, and none on a filled GDS made from R22's routed database, which
-the repair round does not change on TopMetal2. Until a layout of a6f725a
+before its GDS and sign-off (`runs/r22_signoff.rst`). Run E9 repeated
+that round and traced the error to one track of overflow on one Metal4
+edge (open items below). The project check `make tm2-space`
+(`scripts/check_tm2_space.py`), which `make signoff` runs on the filled
+GDS, measures the rule where the deck does not: it reports R19's two
+markers on a GDS of R19's floorplan and ring, and none on a filled GDS
+made from R22's routed database, which the repair round does not change
+on TopMetal2. Until a layout of a6f725a
 or later runs through sign-off, the figures below are R19's and the ring
 spacing of the delivered layout is 3.0 um.
 
@@ -91,17 +93,42 @@ included.
 
 ### Open
 
-- `make clock-trees` misses the core_clk insertion budget: the latest
-  core_clk register arrives at 3.067 ns at the slow corner against 2.8 ns,
-  while the skew (0.237 ns), the SRAM lead and every other budget of
-  specification section 9.1 are met. With the engine placed in the lane
-  band, the tree builder left the lane 1 and engine clock gates on SRAM
-  leaves north of `u_hist1` and lane 3's on a leaf by `u_coef3`, and the
-  repair round's balance, which can only delay early subtrees, lifted the
-  whole tree to those branches. Feeding the gates from the trunk (run R20)
-  brought the branches in but left `spi_mosi` hold at -0.19 ns at the slow
-  corner after the round, so that change was reverted. The row is listed
-  in `signoff/pending`.
+- `make clock-trees` misses the core_clk insertion budget on R19's
+  layout: the latest core_clk register arrives at 3.067 ns at the slow
+  corner against 2.8 ns, while the skew (0.237 ns), the SRAM lead and
+  every other budget of specification section 9.1 are met. The row is
+  listed in `signoff/pending`. Traced on R22's tree stage
+  (`runs/e10_tree_stage.rst`): the tree builder counts the clock gates'
+  inputs among the macro sinks and hangs them on SRAM leaves 153 to 549 um
+  away, and each clock pad drives the 1.0 to 1.4 mm wire to its root
+  buffers alone (0.70 ns edge on core_clk). From commit 792467a the tree
+  stage puts a buffer beside each clock pad and moves each gate off its
+  SRAM leaf, with a buffer of its own. On R22's placement the latest
+  core_clk register then comes to 2.626 ns on the placement estimate
+  (R22: 2.900 ns), and in run E10, routed, to 2.520 ns with the late
+  derate before the repair round (R22: 3.040 ns). No layout with that tree
+  has reached its final database yet: E10's repair round stopped on a
+  router error (GRT-0183) in its first global route. E12, the same with
+  the tree builder's non-default rules taken off at the round's start (as
+  `flow/eco.tcl` now does), routed with no router violation, and after
+  that routing its latest core_clk register stood at 2.794 ns at the slow
+  corner, with a register skew of 0.521 ns for the last rounds to close.
+  After the first of them the register spread was 0.366 ns on the round's
+  measure, the latest register unchanged, setup +0.106 ns at slow and hold
+  -0.030 ns at fast; E12 was stopped in the second, before its final
+  database.
+  The round's balance also measures the latest core_clk register 0.19 ns
+  later in its second pass than in its first (E10, E11), which lifts the
+  tree again; overshoot of its delay chains is not the cause, and the
+  placement estimate of the nets that it splits, the likely one, was not
+  checked.
+- R22's repair round stopped with GRT-0116. Run E9 traced it to the
+  incremental global route of the nets that the second of its last rounds
+  changed, which left one track of overflow on one Metal4 vertical edge,
+  after the hold repair had put a delay cell inside `u_hist3`'s placement
+  blockage and the legalizer had moved it 152.6 um. A fresh global route
+  at the start of the round did not change it. The round is not mended
+  for it yet.
 - The element and MISO pads carry their 10 pF board load past the end of
   their Liberty tables (+0.05 ns by extrapolation), and the board driver of
   every inout port is held to its 1.2 pF limit. These stay listed.
@@ -115,7 +142,10 @@ included.
   there. The repair round places its hold delay on placement estimates,
   and in R20 the routed wires then left 0.19 ns of slow-corner hold
   missing on `u_spi.address_q[0]`, which the last rounds could not repair
-  within their 0.02 ns setup margin.
+  within their 0.02 ns setup margin. In E10 the round's first hold repair
+  left the same endpoint at -0.164 ns at the slow corner (RSZ-0064), and
+  in E12 the first routing left it at -0.308 ns; the first of E12's last
+  rounds repaired it to +0.050 ns on the extracted wires, before routing.
 - In R19 the fanout cones of `tdm_fsync` and `tdm_sdata` hold four and one
   hold delay cells (`sg13g2_dlygate4sd3_1`) before their registers, and the
   repair round puts two buffers (0.18 ns) at the functional input of the
